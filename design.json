@@ -1,0 +1,52 @@
+{
+  "top": "cpcal",
+  "files": [
+    "rtl/sram_256x32.v",
+    "rtl/sram_64x64.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/beam_pipe.v",
+    "rtl/sample_in.v",
+    "rtl/seq_store.v",
+    "rtl/injector.v",
+    "rtl/lag_ref.v",
+    "rtl/corr_acc.v",
+    "rtl/corr_bank.v",
+    "rtl/avg_unit.v",
+    "rtl/cmul.v",
+    "rtl/solver.v",
+    "rtl/cordic.v",
+    "rtl/divider.v",
+    "rtl/tap_gen.v",
+    "rtl/result_unit.v",
+    "rtl/corr_tx.v",
+    "rtl/engine_ctrl.v",
+    "rtl/reg_port.v",
+    "rtl/reg_cdc.v",
+    "rtl/reg_bank.v",
+    "rtl/cpcal.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cpcal_tb",
+    "files": ["tb/cpcal_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cpcal_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_solve_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

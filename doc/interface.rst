@@ -1,0 +1,206 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``cpcal``: the
+pins, the protocols on them, the register map, the behaviour of each reset,
+and the outcome wherever two requests meet on one address or memory. You can
+verify the block from this page and :doc:`spec` alone.
+
+Ports
+-----
+
+Every minimum input and output delay is 0 ns. Delays count from the mean
+clock arrival at the registers. Each input is driven by ``sg13g2_buf_4`` and
+each output carries 10 fF.
+
+================  =====  =====  ===========  ===============================================
+port              dir    bits   side         timing (func mode)
+================  =====  =====  ===========  ===============================================
+clk_core          in     1      west         137.5 MHz
+rst_core_n        in     1      west         asynchronous, active low
+beam_in           in     264    west         input 2.9 ns of clk_core
+sum_i, sum_q      in     12     west         input 3.6 ns of clk_core
+beam_out          out    264    east         output 3.3 ns of clk_core
+chip_data         out    32     north        output 2.9 ns of clk_core
+corr_valid        out    1      north        output 3.3 ns of clk_core
+corr_chain        out    4      north        output 3.3 ns of clk_core
+corr_word         out    2      north        output 3.3 ns of clk_core
+corr_data         out    32     north        output 3.3 ns of clk_core
+corr_ready        in     1      north        input 3.3 ns of clk_core
+clk_reg           in     1      south        50 MHz, asynchronous to clk_core
+rst_reg_n         in     1      south        asynchronous, active low
+reg_req           in     1      south        input 7.0 ns of clk_reg
+reg_we            in     1      south        input 7.0 ns of clk_reg
+reg_addr          in     12     south        input 7.0 ns of clk_reg
+reg_wdata         in     32     south        input 7.0 ns of clk_reg
+reg_ack           out    1      south        output 7.0 ns of clk_reg
+reg_rdata         out    32     south        output 7.0 ns of clk_reg
+scan_en           in     1      south        shift mode only
+test_mode         in     1      south        1 in shift mode, 0 in func mode
+scan_in           in     9      south        shift mode, 16 ns of the 40 ns shift clock
+scan_out          out    9      south        shift mode, 16 ns of the 40 ns shift clock
+================  =====  =====  ===========  ===============================================
+
+Beam bus
+--------
+
+``beam_out`` is ``beam_in`` delayed by exactly two ``clk_core`` cycles. The bus
+is data only and is not interpreted. While ``rst_core_n`` is asserted both
+stages hold 0.
+
+Chip bus
+--------
+
+``chip_data`` carries the injector's current sequence word, each word for
+eight cycles, as :doc:`spec` describes. It is 0 while ``ENABLE`` is 0 and
+while the core is in reset. From the sequence SRAM's clock edge to the pins takes at most four cycles.
+
+Coupled sum
+-----------
+
+``sum_i`` and ``sum_q`` are sampled every cycle. The samples are ignored while
+``ENABLE`` is 0 or the core is in reset.
+
+Correction bus
+--------------
+
+A word moves on a rising ``clk_core`` edge at which ``corr_valid`` and
+``corr_ready`` are both high. While ``corr_valid`` is high and ``corr_ready``
+is low, ``corr_valid``, ``corr_chain``, ``corr_word`` and ``corr_data`` hold.
+``corr_valid`` may rise whatever ``corr_ready`` is, and ``corr_ready`` may
+change in any cycle. Each result pass sends 64 words, chains 0 to 15 in
+order and words 0 to 3 of each, with the contents given in :doc:`spec`. Every
+output is driven straight from a register. ``corr_valid`` is low while the
+core is in reset.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge handshake on ``clk_reg``:
+
+1. The host sets ``reg_we``, ``reg_addr`` and (for a write) ``reg_wdata``, and
+   raises ``reg_req`` in the same or a later cycle.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the cycle in which ``reg_ack`` is first high
+   until ``reg_req`` falls.
+3. The host lowers ``reg_req``. It holds ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` until then.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` for the next
+   access in the cycle after it sees ``reg_ack`` low.
+
+``reg_req`` and ``reg_ack`` each cross through a two-flop synchroniser. An
+access to a register takes about 12 ``clk_reg`` cycles from ``reg_req`` to
+``reg_ack``. An access to a memory that the engine owns waits, at most one
+segment and a swap boundary, a stalled correction bus included.
+
+If the host lowers ``reg_req`` before ``reg_ack`` has risen, the block drops
+the access if it has not yet performed it. Whether a dropped write took place
+is not defined, so the host should only do this after a reset. A write that
+is repeated writes the same value, so it is always safe to repeat one.
+
+Register map
+------------
+
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+Read-only locations ignore writes.
+
+=============  ======  =====================================================
+address        access  contents
+=============  ======  =====================================================
+0x000-0x0FF    RW      sequence set that neither reader uses, word = chip
+0x100-0x1FF    RW      table T_0, word 16*i + j, I in 15:0, Q in 31:16
+0x200-0x2FF    RW      table T_1
+0x300-0x3FF    RW      table T_2
+0x400-0x47F    R       average SRAM, word (a - 0x400) >> 1; even a: bits 31:0 (I), odd: 63:32 (Q)
+0x480-0x4FF    R       results SRAM, word (a - 0x480) >> 1; even a: bits 31:0, odd: 63:32
+0x800          RW      CTRL
+0x801          RW      A_REF, bits 15:0
+0x802          RW      A_MIN, bits 15:0
+0x803          R, W    STATUS; a write of any value clears DROPPED and WEAK
+0x804          R       VERSION
+0x810-0x81F    R       reserved for the outlier thresholds of the final drop, read 0
+0x820-0x823    R       reserved for the outlier counters of the final drop, read 0
+=============  ======  =====================================================
+
+Table entries have 16 bits per component, so bits 31:16 and 15:0 of a table
+word are both kept.
+
+CTRL
+~~~~
+
+=======  ==========  =====  ======================================================
+bits     field       reset  meaning
+=======  ==========  =====  ======================================================
+0        ENABLE      0      injector, correlators and engine run
+1        HOLD        0      averages only; no solve, result pass or correction word
+2        SWAP        0      write 1 to swap the sequence sets; reads 1 while pending
+5:4      SWEEPS      2      Gauss-Seidel sweeps; 0 runs one sweep
+11:8     AVG_SHIFT   4      average weight 2**-AVG_SHIFT
+15:12    LOOP_SHIFT  2      delay smoothing 2**-LOOP_SHIFT
+23:16    LOOP_DELAY  0      samples from chip bus to coupled sum, taken when ENABLE rises
+=======  ==========  =====  ======================================================
+
+Other bits read 0. A CTRL write with SWAP = 1 also sets HOLD, whatever the
+written HOLD bit is. A write with SWAP = 0 never cancels a pending swap.
+
+STATUS
+~~~~~~
+
+=======  =========  =====================================================
+bits     field      meaning
+=======  =========  =====================================================
+0        INJ_SET    set the injector reads, 0 = A, 1 = B
+1        COR_SET    set the correlators read
+2        PENDING    a swap is pending
+5:4      PHASE      0 idle, 1 average, 2 solve, 3 result
+15:8     DROPPED    dumps dropped because the engine was busy, saturating at 255
+23:16    WEAK       chain results that were weak, saturating at 255
+=======  =========  =====================================================
+
+VERSION
+~~~~~~~
+
+Bits 7:0 give the revision (1 for the base), bits 11:8 give ``LAGS``.
+
+Where requests meet
+-------------------
+
+======================================  =====================================================
+case                                    outcome
+======================================  =====================================================
+sequence access, no swap pending        goes to the set that neither reader uses
+sequence write or SWAP, swap pending    waits until the swap completes, then goes to the new free set
+SWAP written while ENABLE = 0           completes at once; both readers change set
+ENABLE cleared while a swap is pending  the swap completes at once
+table access during solve or result     waits until the result phase ends
+average or results SRAM read            waits for the idle phase, or for the result pass to wait on the queue
+CTRL write during a pass                takes effect at once; HOLD and ENABLE are sampled when the average phase ends
+STATUS write and a counter increment    in one cycle, the clear wins
+A_REF or A_MIN written during a pass    the new value may apply from any chain of that pass onwards
+LOOP_DELAY written while ENABLE = 1     applies at the next rise of ENABLE
+======================================  =====================================================
+
+Resets
+------
+
+=============  =====================================================================
+reset          effect, with the other domain running
+=============  =====================================================================
+rst_core_n     clears the core domain: registers to their reset values, accumulators,
+               loaded and gain-valid bits, delay estimates to 0, the correction queue.
+               ``chip_data``, ``beam_out`` and ``corr_valid`` are 0, the coupled sum
+               is ignored, and a register access waits without an acknowledge. An
+               acknowledge that was on its way is cleared and never reaches ``reg_ack``.
+rst_reg_n      clears the clk_reg side of the register port. No acknowledge is given
+               and no request is accepted. An access that the core had started
+               completes inside the core and its acknowledge is discarded.
+=============  =====================================================================
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchroniser in its domain. ``rst_core_n`` also reaches the clk_reg side
+through a synchroniser of its own, which clears the acknowledge synchroniser.
+Each reset must be asserted for at least 8 ``clk_reg`` cycles (160 ns, 22
+``clk_core`` cycles), which clears both synchronisers and the handshake in
+either direction. SRAM contents and the registers that drive SRAM address and
+data pins are not reset. In shift mode, ``test_mode`` bypasses both reset
+synchronisers.

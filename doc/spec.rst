@@ -1,0 +1,397 @@
+Coupler-path calibration estimator
+==================================
+
+The estimator measures the coupler path of each of the 16 transmit chains of
+a beamformer die. It injects an orthogonal QPSK sequence per chain onto the
+chip bus, correlates the coupled sum that returns against early, prompt and
+late copies of each chain's sequence, averages the correlations over
+2,048-cycle segments, removes cross-chain leakage, and sends each chain a
+complex gain and four fractional-delay taps on the correction bus. The
+264-bit beam bus passes through the block from west to east with exactly two
+register stages. The block is one flat level, ``cpcal``, in IHP SG13G2, clocked
+by ``clk_core`` at 137.5 MHz (7.2727 ns) with a register port on ``clk_reg``
+at 50 MHz.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. Ports, registers and the bus
+protocols are tabulated in :doc:`interface`. The floorplan and the physical
+budgets are in :doc:`floorplan`, and the notes for the chip integrator are in
+:doc:`integration`.
+
+Sizing parameter
+----------------
+
+``LAGS`` is a parameter of the top module, 3 (early, prompt, late) or 2
+(early and late, with the prompt taken as their mean). It was set from the
+first synthesis as described in :doc:`floorplan`. Every rule below holds for
+both values unless it names one. Lag index ``l`` runs 0 = early, 1 = prompt,
+2 = late for ``LAGS`` = 3, and 0 = early, 1 = late for ``LAGS`` = 2.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. In the formulas below:
+
+* ``asr(v, s)`` is ``floor(v / 2**s)``, an arithmetic shift right.
+* ``sat(v, n)`` clamps ``v`` to the n-bit signed range
+  ``[-2**(n-1), 2**(n-1) - 1]``, and ``satu(v, n)`` to ``[0, 2**n - 1]``.
+* A complex value is a pair (I, Q). ``a (x) b`` is the complex product
+  ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``, computed exactly before any shift.
+* Q\ *m.n* is a signed value with *n* fraction bits and *m* bits in all
+  above them, sign included.
+
+Nothing wraps silently: every width below is wide enough for the exact result
+unless a ``sat`` is written.
+
+Correlation
+-----------
+
+Chips and samples
+~~~~~~~~~~~~~~~~~
+
+A segment is 256 chips of 8 samples, 2,048 cycles. A sequence set holds 256
+words. Word ``c`` carries chain k's I chip in bit 2k and its Q chip in bit
+2k+1, where 0 stands for +1 and 1 for -1. The injector reads one word per chip
+from its set and holds it on ``chip_data`` for eight cycles, chips 0 to 255
+in order, then repeats the set. While ``ENABLE`` is 0, or the core is in
+reset, ``chip_data`` is 0.
+
+The coupled sum arrives on ``sum_i`` and ``sum_q`` as 12-bit signed samples,
+one per cycle. Correlator sample ``n = 0`` of a segment is the sample on the
+pins ``LOOP_DELAY`` cycles after the first cycle in which chip 0 of an
+injector segment is on the ``chip_data`` pins. The block's own pipelines are
+aligned to that definition, so a chain whose coupled signal returns exactly
+``LOOP_DELAY`` cycles after its chip left the pins is at delay 0.
+
+References
+~~~~~~~~~~
+
+Lag ``l`` has an offset ``o`` of -4 (early), 0 (prompt) or +4 (late) samples.
+At correlator sample ``n`` the reference chip of chain k at that lag is the
+chain's chip in word ``((n - o) mod 2048) >> 3`` of the correlators' set, so
+the lags wrap within the set and each segment is a circular correlation. The
+late reference is the prompt reference four samples later.
+
+Accumulation
+~~~~~~~~~~~~
+
+The product of the sample ``s`` with the reference chip ``(cI, cQ)`` is the
+sample times the conjugate of the chip rotated by 45 degrees, which is one of
+four sign-and-swap selections:
+
+======  ======  ==================
+cI bit  cQ bit  product (I, Q)
+======  ======  ==================
+0       0       ( sI,  sQ)
+0       1       (-sQ,  sI)
+1       0       ( sQ, -sI)
+1       1       (-sI, -sQ)
+======  ======  ==================
+
+Each of the ``16 x LAGS`` accumulators holds 24 bits per component and adds
+one product per cycle. The sum over a segment of 2,048 twelve-bit samples is
+at most 2**22 in magnitude, so it never overflows. At sample ``n = 0`` of a
+segment each accumulator's total over the previous segment is copied into its
+dump register, and the accumulator restarts from the product of sample 0.
+The dump value ``d[k][l]`` is therefore the exact circular correlation over
+one segment.
+
+Which dumps are averaged
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dump is discarded, not averaged, in three cases:
+
+* It is the first dump after ``ENABLE`` rises. That segment started before
+  the loop was full.
+* It is the first dump after the correlators changed set at a swap. That
+  segment straddles two sets. Discarding it also clears every chain's loaded
+  bit, so that the next dump, the first that is wholly of the new set, loads
+  the average.
+* The engine is still busy with the previous segment. The dump is dropped and
+  ``STATUS.DROPPED`` counts it.
+
+The dump that ends at the correlators' swap boundary is the last one of the
+old set and is averaged as usual.
+
+Average
+-------
+
+The average SRAM holds ``y[k][l]`` at word ``LAGS*k + l`` and the solved term
+``x[k]`` at word ``16*LAGS + k``. A word is 64 bits, bits 31:0 for I and 63:32
+for Q. ``y`` is the dump scaled by 2**8 and averaged, per component::
+
+    if loaded[k]:  y = y + asr((d << 8) - y, AVG_SHIFT)
+    else:          y = d << 8
+
+The result always lies between the old ``y`` and ``d << 8``, so it fits in 32
+bits. ``loaded[k]`` is cleared by ``rst_core_n`` and by a discarded swap dump
+(above), and set when chain k's load has been written. The average phase
+reads all lags of a chain and then writes them, so it takes ``2*LAGS`` cycles
+of the SRAM per chain.
+
+Solve
+-----
+
+Term scale
+~~~~~~~~~~
+
+The solver and the result unit work on 18-bit terms. A 32-bit average enters
+as ``ys(v) = sat(asr(v, 14), 18)``, which is the dump divided by 64. The
+prompt average is ``yP[k] = y[k][1]`` for ``LAGS`` = 3 and
+``yP[k] = asr(y[k][0] + y[k][1], 1)`` (33 bits before the shift) for
+``LAGS`` = 2.
+
+Tables
+~~~~~~
+
+The three table SRAMs hold ``T_m[i][j]`` for m = 0, 1, 2 at word ``16*i + j``,
+bits 15:0 for I and 31:16 for Q, each in Q2.14. ``T_m[i][j]`` is the
+correlation of chain i's prompt reference with chain j's sequence delayed by
+``(m - 1) * 4`` samples, normalised so that a chain alone at delay 0 gives
+``T_1[i][i] = (1.0, 1.0)``::
+
+    T_m[i][j] = 8 * sum over n of  prod(chip_j(((n - (m-1)*4) mod 2048) >> 3), ref_i(n))
+
+where ``prod`` is the product of the table above applied to the chip value
++-1 +- j, so each component of the sum lies in [-2048, 2048]. The same tables
+serve both values of ``LAGS``: they are single-reference correlations, and
+the ``LAGS`` = 2 solve builds the mean reference's correlation from them.
+
+Software computes and loads the tables. ``model/`` has the generator.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Chips are held for 8 samples, so each correlation is linear between offsets
+that are multiples of 8 samples. The delay estimate ``delta[j]`` of chain j is
+Q1.15 in units of 4 samples, in ``[-32768, 32767]``. Every coefficient ``u``
+below is Q2.15 (18 bits) and every slope ``s`` is a 17-bit difference of two
+16-bit table entries. Per component::
+
+    interp(u, s)           = sat(T1 + asr(u * s, 15), 16)
+    interp2(uA, sA, uB, sB) = sat(T1 + asr(uA * sA + uB * sB, 16), 16)
+
+with ``T1``, ``T0``, ``T2`` taken from ``T_1``, ``T_0``, ``T_2`` at the word
+of the pair. The coefficient ``R`` used for a pair (i, j) depends on the
+correlation it stands for:
+
+===================  =================================================================
+use                  R (per component)
+===================  =================================================================
+prompt, LAGS = 3     ``interp(delta_j, T2 - T1)`` if ``delta_j >= 0``, else ``interp(delta_j, T1 - T0)``
+prompt, LAGS = 2     ``interp2(delta_j + 32768, T2 - T1, delta_j - 32768, T1 - T0)``
+early                ``interp(delta_j + 32768, T2 - T1)``
+late                 ``interp(delta_j - 32768, T1 - T0)``
+===================  =================================================================
+
+The early row is exact over the whole range of ``delta_j`` because the early
+reference sees chain j at offset ``4*delta_j + 4``, which lies in [0, 8]; the
+late row likewise sees ``4*delta_j - 4`` in [-8, 0].
+
+Reciprocal of the diagonal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For chain i, ``Rd`` is the prompt coefficient of the pair (i, i), and::
+
+    m      = RdI**2 + RdQ**2                     (unsigned, at most 2**31)
+    q      = div(2**26, m)                       (see Divider; Q2.14, unsigned)
+    rcI    = sat(asr( RdI * q, 14), 18)
+    rcQ    = sat(asr(-RdQ * q, 14), 18)
+
+so that ``rc`` is ``conj(Rd) / |Rd|**2`` in Q4.14.
+
+Sweeps
+~~~~~~
+
+``SWEEPS`` Gauss-Seidel sweeps run, each over chains i = 0 to 15 in order::
+
+    acc  = (ys(yP[i]) << 14) - sum over j != i of  R_ij (x) t_j      (40 bits)
+    e    = sat(asr(acc, 14), 18)                                     (per component)
+    x[i] = sat(asr(e (x) rc_i, 14), 18)                              (per component)
+
+where ``R_ij`` is the prompt coefficient and ``t_j`` is ``x[j]`` as last
+written, except in the first sweep, where ``t_j = ys(yP[j])`` for every
+``j > i``. Each ``x[i]`` is written to the average SRAM before any later chain
+reads it. Within chain i's slot the terms are read in the order j = i+1, ...,
+15, 0, ..., i-1, so the term written last is read last. The pipeline from the
+read of a term to the write of the chain's result must therefore take at most
+13 cycles, and a testbench assertion checks that no term is read while its
+write is pending.
+
+Leakage pass
+~~~~~~~~~~~~
+
+The early and late averages contain the other chains' leakage too, which
+would bias the delay discriminator (about 0.25 sample for one interferer with
+a one-chip cross-correlation of 1/16). After the last sweep, the solver runs
+one more pass over chains k = 0 to 15 that removes it::
+
+    accE = (ys(y[k][early]) << 14) - sum over j != k of  R^E_kj (x) x[j]
+    accL = (ys(y[k][late])  << 14) - sum over j != k of  R^L_kj (x) x[j]
+    E[k] = sat(asr(accE, 14), 18),   L[k] = sat(asr(accL, 14), 18)
+
+with the early and late coefficients of the interpolation table. ``E[k]``,
+``L[k]`` and ``x[k]`` go to the result unit. The pass uses the delay
+estimates as they stood when the solve began.
+
+Result
+------
+
+CORDIC
+~~~~~~
+
+One pipelined CORDIC serves every angle and magnitude, one operation per
+cycle, on 20-bit X and Y and a 16-bit angle in units of 2*pi/65536. It runs 14
+iterations, i = 0 to 13, with the angles::
+
+    atan_i = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+Vectoring of an 18-bit input (X, Y): if X < 0 the vector is negated and z
+starts at 32768, else z starts at 0. Then at each iteration, if Y >= 0::
+
+    X, Y, z = X + asr(Y, i), Y - asr(X, i), z + atan_i
+
+else ``X, Y, z = X - asr(Y, i), Y + asr(X, i), z - atan_i``, with z taken
+modulo 2**16. The magnitude is the final X (about 1.6468 times the input's
+magnitude, at most 19 bits unsigned) and the angle is the final z.
+
+Rotation of (X, 0) by an angle a: if a, read as a signed 16-bit value, is
+beyond +-16384 (that is, ``a >= 16384`` or ``a < -16384``), X is negated and
+a is reduced by 32768 (modulo 2**16). Then at each iteration, if a >= 0
+(signed)::
+
+    X, Y, a = X - asr(Y, i), Y + asr(X, i), a - atan_i
+
+else ``X, Y, a = X + asr(Y, i), Y - asr(X, i), a + atan_i``. The output is
+the final (X, Y), about 1.6468 times the input rotated.
+
+Divider
+~~~~~~~
+
+The shared divider is radix 4 and gives a 16-bit quotient in 9 cycles. For
+unsigned ``num`` and ``den`` of up to 32 bits::
+
+    div(num, den) = 65535                      with flag ZERO, if den = 0
+                  = 65535                      with flag OVERFLOW, if num >= den
+                  = floor(num * 2**16 / den)   otherwise
+
+Per chain
+~~~~~~~~~
+
+For chain k, with ``x``, ``E`` and ``L`` from the leakage pass:
+
+1. Vectoring gives ``A`` and ``phi`` of ``x[k]``, ``a`` = magnitude of
+   ``E[k]`` and ``b`` = magnitude of ``L[k]``.
+2. Discriminator: ``q = div(|a - b|, a + b)`` and
+   ``D = (q >> 1)`` if ``a >= b``, else ``-(q >> 1)``, in Q1.15.
+3. The chain is weak if ``A < A_MIN`` or ``a + b < A_MIN``. A weak chain keeps
+   its delay and its gain, its word 3 carries the WEAK flag, and
+   ``STATUS.WEAK`` counts it.
+4. Delay: unless weak,
+   ``delta_new = clamp(delta + asr(-D - delta, LOOP_SHIFT), -32768, 32767)``;
+   if weak, ``delta_new = delta``. The 16 new estimates replace the old ones
+   together when the result pass ends, so the whole pass, leakage included,
+   uses one set of estimates.
+5. Gain magnitude: ``g = div(A_REF, A)``. Rotation of ``(g, 0)`` by ``-phi``
+   gives ``(X, Y)``, and the gain is ``G = (sat(asr(X, 2), 16), sat(asr(Y, 2), 16))``
+   in Q2.14. The CORDIC's own growth cancels between ``A`` and the rotation, so
+   ``|G|`` is ``A_REF / |x|``, and at most about 1.647. A weak chain whose gain
+   is valid sends its previous gain, read back from word 0 of its results.
+6. Taps, from ``delta_new``. The correction delay is ``-4 * delta_new`` samples.
+   With ``c = -delta_new`` (17 bits), the whole-sample part is
+   ``W = asr(c, 13)`` (in [-4, 4]) and the fraction is
+   ``u = (c & 0x1FFF) << 2`` in Q1.15, ``0 <= u < 32768``. The four cubic
+   Lagrange taps for nodes -1, 0, 1, 2 are::
+
+       a  = u - 32768
+       b  = u - 65536
+       cc = u + 32768
+       pab = asr(a * b, 15)
+       puc = asr(u * cc, 15)
+       h0 = -asr(asr(u * pab, 15) * 21845, 18)
+       h1 =  asr(asr(cc * pab, 15), 2)
+       h2 = -asr(asr(b * puc, 15), 2)
+       h3 =  asr(asr(a * puc, 15) * 21845, 18)
+
+   each in Q2.14 and kept to 16 bits by ``sat``. At ``u = 0`` they are
+   (0, 1.0, 0, 0).
+7. Gain-valid bit: ``gain_valid[k]`` is cleared by ``rst_core_n`` and set by
+   the first result of chain k that is not weak. Until it is set, a weak
+   chain sends the neutral gain (1.0, 0) and the taps of its current delay,
+   and word 3 carries the NEUTRAL flag as well as WEAK.
+
+Result words
+~~~~~~~~~~~~
+
+Chain k's four words go to word ``4*k + w`` of the results SRAM and, in the
+same order, into the correction queue. The correction bus carries bits 31:0;
+bits 63:32 hold values for software.
+
+====  ==========================================  ======================================
+w     bits 31:0 (correction bus)                  bits 63:32
+====  ==========================================  ======================================
+0     G: I in 15:0, Q in 31:16                    ``satu(A, 16)`` in 15:0, ``phi`` in 31:16
+1     h0 in 15:0, h1 in 31:16                     D in 15:0, ``delta_new`` in 31:16
+2     h2 in 15:0, h3 in 31:16                     ``satu(a, 16)`` in 15:0, ``satu(b, 16)`` in 31:16
+3     W in 7:0 (signed), flags in 12:8,           0
+      ``delta_new`` in 31:16
+====  ==========================================  ======================================
+
+Flags in word 3: bit 8 WEAK, bit 9 ZERO (either division of the chain), bit
+10 OVERFLOW (either division), bit 11 NEUTRAL, bit 12 reserved (0). The
+reciprocal's flags are not reported. Bits 15:13 are 0.
+
+Segment schedule
+----------------
+
+The engine runs once per averaged dump. Correlation never stops.
+
+=======  ==========================================  ============================  ====================
+phase    work                                        owner of the average SRAM     cycles, LAGS = 3
+=======  ==========================================  ============================  ====================
+dump     accumulators to dump registers              none                          1
+average  per chain, read all lags, then write them   average unit                  16 x 6 + 10 = 106
+solve    SWEEPS sweeps of 16 slots of 17 cycles,     solver                        12 + 3 x 16 x 17 + 20 = 848
+         after a 12-cycle start
+result   leakage pass and result pass together,      solver (reads), result unit   16 x 32 + 40 = 552
+         one 32-cycle slot a chain                   (u_result)
+idle     register port                               register port                 the rest
+=======  ==========================================  ============================  ====================
+
+From the dump to the last result word written takes about 1,510 cycles with
+``SWEEPS`` = 3, against the limit of 1,600. The testbench measures it at the
+ports, from the cycle in which the segment's last sample is on the sum pins to
+the transfer of the pass's last correction word, and prints
+``FIGURE solve_cycles N``, the longest such interval over the workload's
+segments with ``corr_ready`` held high.
+
+The solve and result phases run only if ``ENABLE`` is 1 and ``HOLD`` is 0
+when the average phase ends. A pass that has started completes. If the
+correction queue is full, the result pass waits with its words in registers,
+and the average and results SRAMs are granted to the register port meanwhile.
+
+Set swap and HOLD
+-----------------
+
+Software writes the set that neither reader uses, then writes ``SWAP`` = 1 in
+CTRL. SWAP is pending from that write until the correlators' next segment
+boundary. The injector changes set at its next segment boundary, and the
+correlators at theirs, ``LOOP_DELAY`` samples later. While SWAP is pending,
+sequence writes and a second write of ``SWAP`` = 1 wait without an
+acknowledge. If ``ENABLE`` is 0 when SWAP is written, or is cleared while
+SWAP is pending, the swap completes at once for both readers and clears the
+loaded bits, so no access can wait for a boundary that never comes.
+
+Writing ``SWAP`` = 1 also sets ``HOLD``. While HOLD is set the averages go on
+but no solve, result pass or correction word runs, and the delay estimates
+stay as they are. Software loads the tables for the new set and then clears
+HOLD. Software sets HOLD itself before it rewrites the tables at any other
+time.
+
+Register port and resets
+------------------------
+
+The register port crosses from ``clk_reg`` to ``clk_core`` with a four-phase
+level handshake, described with its timing in :doc:`interface`. Each reset
+clears its own domain alone, and each must be asserted for at least 8
+``clk_reg`` cycles (160 ns, 22 ``clk_core`` cycles).
