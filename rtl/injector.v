@@ -1,0 +1,84 @@
+// Chip bus injector
+
+module injector (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    output reg         inj_en,
+    output reg  [7:0]  inj_addr,
+    input  wire [31:0] inj_rdata,
+    output reg         inj_last_chip,
+    output reg         inj_seg_end,
+    output reg  [31:0] chip_data
+);
+
+    reg        run;
+    reg [10:0] count;
+
+    wire start = enable & ~run;
+    wire going = enable & run;
+
+    // Count cycles within the segment
+    // The read of chip c is presented while count is 8c, so its word reaches
+    // the pins while count runs from 8c+4 to 8c+11.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run   <= 1'b0;
+            count <= 11'd0;
+        end else begin
+            run <= enable;
+            if (start) begin
+                count <= 11'd0;
+            end else if (going) begin
+                count <= count + 11'd1;
+            end
+        end
+    end
+
+    // Issue one read per chip
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            inj_en <= 1'b0;
+        end else begin
+            inj_en <= start | (going & (count[2:0] == 3'd7));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            inj_addr <= 8'd0;
+        end else if (count[2:0] == 3'd7) begin
+            inj_addr <= count[10:3] + 8'd1;
+        end
+    end
+
+    // Mark the swap points
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            inj_last_chip <= 1'b0;
+            inj_seg_end   <= 1'b0;
+        end else begin
+            inj_last_chip <= going & (count == 11'd2039);
+            inj_seg_end   <= going & (count == 11'd2046);
+        end
+    end
+
+    // Carry the word towards the north edge
+    reg [31:0] word;
+
+    always @(posedge clk) begin
+        word <= inj_rdata;
+    end
+
+    // Drive the chip bus
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_data <= 32'd0;
+        end else if (!going) begin
+            chip_data <= 32'd0;
+        end else if (count[2:0] == 3'd3) begin
+            chip_data <= word;
+        end
+    end
+
+endmodule
