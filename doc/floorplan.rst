@@ -1,0 +1,291 @@
+Floorplan
+=========
+
+``cpcal`` is one flat block with seven SRAM macros. The beam bus crosses it
+from the west edge to the east edge, the coupled sum enters on the west, the
+chip bus and the correction bus leave on the north, and the register port and
+the test pins are on the south. The correlator bank fills the west part
+around the sequence memories, and the solve and result logic sits in the east
+part between the table, average and result memories. The trial outline at
+``LAGS`` = 3 is about 1,780 x 1,190 um.
+
+Memories
+--------
+
+=============================  ===================================  =========================================
+instance                       macro                                contents
+=============================  ===================================  =========================================
+u_seq_a, u_seq_b               RM_IHPSG13_1P_256x32_c2_bm_bist      sequence sets A and B
+u_xcorr0, u_xcorr1, u_xcorr2   RM_IHPSG13_1P_256x32_c2_bm_bist      cross-correlation tables T_0, T_1, T_2
+u_avg                          RM_IHPSG13_1P_64x64_c2_bm_bist       averages and solved terms
+u_result                       RM_IHPSG13_1P_64x64_c2_bm_bist       per-chain results
+=============================  ===================================  =========================================
+
+The 256 x 32 macro is 416.64 x 118.78 um and the 64 x 64 macro is
+784.48 x 64.36 um, so the seven macros take 348,400 um2. The macro's
+clock-to-output is 5.1 to 5.4 ns at the slow corner, which leaves no room for
+logic in the read cycle. Every read therefore takes two cycles, and the
+output (DOUT) goes straight into a register that must be placed beside the
+macro's pins. The BIST inputs are tied off and A_DLY is tied to 1.
+
+Outline
+-------
+
+The outline is derived from the standard-cell area ``A_cell`` at a
+utilization ``U`` = 51 % of the core area that the macros leave free::
+
+    A_core = A_macro + A_cell / U
+    W      = sqrt(1.5 * A_core),   H = A_core / W
+
+``A_macro`` is 348,400 um2 and ``A_cell`` includes the clock tree, hold and
+repair buffers, which add about 15 % to the synthesized area. The 3:2 aspect
+ratio leaves the east part wide enough for a 784 um macro beside a west part
+that can hold the correlator bank, and keeps the beam path near 1.6 mm.
+
+A count of the plan at ``LAGS`` = 3 gives at least 778,000 um2 of cells
+before buffering, so about 900,000 um2 after it. At ``LAGS`` = 2 the figure
+is about 725,000 um2. The trial figures are:
+
+==================================  ===================  ===================
+figure                              LAGS = 3             LAGS = 2
+==================================  ===================  ===================
+standard-cell area with buffers     900,000 um2          725,000 um2
+core area                           2.113 mm2            1.770 mm2
+trial outline                       1,780 x 1,190 um     1,630 x 1,090 um
+==================================  ===================  ===================
+
+The outline is drawn for the ``LAGS`` value that the first synthesis picks.
+The measured figures replace the trial ones in this table:
+
+==================================  ======================================
+figure                              measured
+==================================  ======================================
+placed standard cells, LAGS = 3     to be filled from the first synthesis
+placed standard cells, LAGS = 2     to be filled from the first synthesis
+LAGS chosen                         to be filled from the first synthesis
+standard-cell area with buffers     to be filled from the first synthesis
+correlator bank cell area           to be filled from the first synthesis
+result unit cell area               to be filled from the first synthesis
+solver and average unit cell area   to be filled from the first synthesis
+outline                             to be filled from the first synthesis
+==================================  ======================================
+
+At RTL freeze the outline is set again from the routed base revision, so
+that the placed standard-cell area over ``A_core - A_macro`` is 51 %. The
+final drop adds about 8 % more logic in the same outline and lands near 55 %.
+
+Sizing LAGS
+~~~~~~~~~~~
+
+``LAGS`` is counted at the first synthesis. Both values are synthesized, and
+``LAGS`` is set to the value whose placed standard-cell count is nearest
+30,500. The sign-off ceiling of 61,000 cells is twice that figure.
+
+Macro placement
+---------------
+
+No macro touches the west or east edge, because the bands there hold the
+beam stages and the port registers. The macros are placed as follows, north
+up:
+
+==============  ===========  ===================  =====================================================
+macro           orientation  place                reason
+==============  ===========  ===================  =====================================================
+u_seq_a         R0           north-west, upper    Read by the injector for the chip bus on the north
+                                                  edge and by lag_ref for the correlator bank beside it.
+u_seq_b         MX           north-west, lower    Pins face u_seq_a across one channel, so both sets'
+                                                  read registers and the set selection sit together.
+u_xcorr0        R0           east, top of stack   The solver reads all three tables at one address.
+                                                  Pins face u_xcorr1 across the table channel.
+u_xcorr1        MX           east, middle         Pins face u_xcorr0 across the table channel.
+u_xcorr2        R0           east, bottom         Pins face south toward the solver.
+u_avg           MX           south edge, east     Pins face north into the average unit and the solver,
+                                                  its two engine users.
+u_result        R0           north edge, east     Pins face south into the result unit, next to corr_tx
+                                                  and the correction pins.
+==============  ===========  ===================  =====================================================
+
+The sketch below shows the arrangement, not to scale. The 60 um edge bands
+are the strips inside the west and east sides::
+
+          chip_data pins                                    corr_* pins
+    +----+-----------------+----------------+-----------------+---+----+
+    |    | u_seq_a     R0  |                | u_result    R0  |        |
+    |    +-----------------+                +-----------------+        |
+    |     sequence channel     correlator    result unit, corr_tx      |
+    |    +-----------------+   bank and                                |
+    |    | u_seq_b     MX  |   lag_ref            +-------------+      |
+    |    +-----------------+                      | u_xcorr0 R0 |      |
+    |                                   solver    |  channel    |      |
+    |      correlator bank,             and       | u_xcorr1 MX |      |
+    |      sample input                 average   | u_xcorr2 R0 |      |
+    |                                   unit      +-------------+      |
+    |                                                                  |
+    |      register port, register bank  +-----------------+           |
+    |                                    | u_avg       MX  |           |
+    +------------------------------------+-----------------+-----------+
+          reg_*, scan_*, clk_reg pins
+
+Regions
+~~~~~~~
+
+Each unit is kept in a region that it fills to no more than about 60 %
+local density, because the correlator bank and the result unit are dense with
+flops and adders. A region is sized as the unit's cell area from the first
+synthesis divided by 0.6, and never below:
+
+==========================================  ==========================================
+unit                                        region
+==========================================  ==========================================
+correlator bank, sample input, lag_ref      west part, full height, beside and below the
+                                            sequence pair, at least 0.8 mm2 (LAGS = 3)
+                                            or 0.55 mm2 (LAGS = 2)
+solver and average unit                     between u_avg and the table stack and west of
+                                            the stack, about 0.3 mm2
+result unit and corr_tx                     below u_result and in the north-east corner,
+                                            at least 0.2 mm2
+register port and register bank             south edge, west of u_avg
+==========================================  ==========================================
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+A macro side whose pins face logic gets a halo of at least 40 um, so the
+read registers and the buffers on the address and data pins can be placed
+close to the pins. Inside a channel that two macros' pins face the halo is
+at most 10 um, because both halos must leave rows for the registers. Sides
+without signal pins take the same 10 um.
+
+========================  ======  ====================================================
+channel                   width   rows left
+========================  ======  ====================================================
+u_seq_a to u_seq_b        120 um  100 um, for 64 read registers and the address and
+                                  write data registers of both macros
+u_xcorr0 to u_xcorr1      140 um  120 um, for the read registers of both tables
+========================  ======  ====================================================
+
+Edge bands and pins
+~~~~~~~~~~~~~~~~~~~
+
+Bands about 60 um wide along the west and east edges hold the beam stages
+(``beam_west_q`` on the west, ``beam_east_q`` on the east), the coupled-sum
+input flops and the pins. Every port register sits in the band or within a
+few rows of its pin.
+
+=====  ======================================================  =====
+side   pins                                                    count
+=====  ======================================================  =====
+west   clk_core, rst_core_n, beam_in, sum_i, sum_q             290
+east   beam_out                                                264
+north  chip_data just east of u_seq_a, corr_* in the           72
+       north-east corner
+south  clk_reg, rst_reg_n, reg_*, scan_en, test_mode,          101
+       scan_in, scan_out, all west of u_avg
+=====  ======================================================  =====
+
+The west edge carries one pin per 4.1 um on average at the trial outline,
+which is the densest edge.
+
+Power grid
+----------
+
+The grid has three levels:
+
+* Metal1 follow-pin rails along every row.
+* Metal5 straps running west to east. They cross the Metal4 supply pins of
+  every macro (VDD!, VDDARRAY!, VSS!) and connect them to the grid.
+* TopMetal1 straps running north to south. These are the block's supply pins
+  (VDD, VSS).
+
+TopMetal2 belongs to the chip. The Metal1 rails reach the TopMetal1 straps
+through a via stack at every crossing, so the TopMetal1 pitch sets the drop
+along the rails.
+
+The beam bus also runs on Metal5. The strap width and pitch must leave at
+least 400 free Metal5 tracks in every north-south cut of the die (168 um at
+the 0.42 um track pitch), of which the bus needs 264.
+
+The static IR drop must stay within 3 % on each rail. It is analysed with
+feed points where the chip's TopMetal2 straps land on the TopMetal1 pins, at
+the pitch that :doc:`integration` asks of the chip.
+
+Clocks
+------
+
+``clk_core`` enters on the west and ``clk_reg`` on the south. Each has its
+own tree, and the two are asynchronous. The engine's clock gates
+(``sg13g2_slgcp_1`` inside ``clock_gate``) sit at the root of their branches
+and are part of the ``clk_core`` tree.
+
+Two skew rules apply on top of the usual targets:
+
+* The clock pin of every SRAM must arrive no later than the flops that
+  capture its read data. A late macro clock eats directly into the read path,
+  which already uses about 6.0 ns of the cycle.
+* Every port register must be clocked within 500 ps of the mean clock
+  arrival of its domain, because the port delays in :doc:`interface` count
+  from that mean arrival.
+
+Scan
+----
+
+The block has full scan. Synthesis leaves ordinary flops. After the floorplan
+they are swapped for ``sg13g2_sdfrbpq_1``, and after global placement they are
+stitched into chains by location. The RTL carries the scan ports, with
+``scan_out`` tied low and ``scan_in`` unused, so the RTL and the final
+netlist agree at the ports. Compare them with ``scan_en`` and ``test_mode``
+held at 0.
+
+=======  ==========  =================================================
+chains   clock       note
+=======  ==========  =================================================
+0 to 7   clk_core    balanced by flop count
+8        clk_reg     the register port's clk_reg side
+=======  ==========  =================================================
+
+Every chain holds flops of one clock only, and no chain ends on the first
+stage of a synchroniser. The clock gates take ``scan_en`` on their SCE
+input, so the gated branches of the dump registers, the solver and result
+pipelines, the average unit and the register bank shift like the rest.
+``scan_en`` is driven through a buffer tree.
+
+The shift mode holds ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis,
+and the func mode holds both at 0. In shift mode both clock pins carry a
+25 MHz clock, and the two clocks are unrelated.
+
+Timing budgets
+--------------
+
+The paths below set the pipeline and the placement. Each was worked through
+at the slow corner with the sign-off's on-chip variation and clock
+uncertainty, and each is within its budget.
+
+===============================  ================================================================
+path                             budget and how it is met
+===============================  ================================================================
+SRAM read                        About 6.0 ns of 7.27 ns from the macro clock into the read
+                                 register beside the pins. No logic in between.
+coupled sum in                   3.6 ns outside leaves about 3.45 ns to the input flops, which
+                                 sit in the west band.
+sample fan-out                   The edge register feeds copy registers, each of which drives a
+                                 group of at most 12 accumulators.
+accumulate                       Sign-and-swap selection and a 24-bit add in one cycle.
+beam bus                         About 3.3 ns for the 1.6 mm from ``beam_west_q`` to
+                                 ``beam_east_q``, buffered on Metal5 and in the channels.
+chip bus                         Four cycles from the sequence SRAM clock edge to the pins.
+corr_ready                       3.75 ns available. It only enables registers.
+register port                    The 7.0 ns input and output delays leave 12.8 ns of the 20 ns.
+multipliers                      Every 18 x 18 multiplier has two pipeline stages.
+sequence reads                   At most 4 reads in every 8 cycles on the set in use.
+cycle schedule                   About 1,510 cycles with three sweeps, against the limit in :doc:`spec`.
+pins                             The counts above fit their edges.
+Metal1 rails                     The rail drop fits within the 3 % IR budget.
+===============================  ================================================================
+
+Final drop
+----------
+
+The final drop adds the outlier gate to the average unit and keeps the
+outline, the pins, the macro placement and the power grid of the base
+revision. It is signed off with a configuration of its own, in which the
+floorplan is marked frozen and the utilization target is near 55 %.

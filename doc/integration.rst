@@ -1,0 +1,145 @@
+Integration
+===========
+
+``cpcal`` is delivered as a hard block with its supply pins on TopMetal1 and
+its signal pins on all four edges (see :doc:`floorplan`). It needs two
+clocks, two resets and the chip's TopMetal2 supply straps. It drives the
+chip bus to the front ends and returns one gain and one fractional delay per
+transmit chain on the correction bus. This page lists what you must provide
+around it and how the front ends must use its results.
+
+Clocks and resets
+-----------------
+
+=============  ============================================================
+pin            what the chip must provide
+=============  ============================================================
+clk_core       137.5 MHz, on the west edge
+clk_reg        50 MHz, on the south edge, asynchronous to clk_core
+rst_core_n     active low, asserted asynchronously, at least 160 ns
+rst_reg_n      active low, asserted asynchronously, at least 160 ns
+=============  ============================================================
+
+The minimum reset length is 8 ``clk_reg`` cycles (22 ``clk_core`` cycles),
+and both clocks must run during it. Only then are both synchronisers and the
+register handshake cleared in either direction. The block releases each
+reset through its own synchroniser, so you need not align the release with
+either clock. Each reset clears its own domain only, so you can reset the
+core while the register port stays up, and the other way round.
+
+Power
+-----
+
+The block's VDD and VSS pins are TopMetal1 straps running north to south.
+Run the chip's TopMetal2 straps west to east across the block and land them
+on every TopMetal1 pin they cross.
+
+The block's IR-drop figure assumes a TopMetal2 pitch of 100 um or less for
+each supply. The block holds its static drop within 3 % on each rail from
+those feed points down to the cells. Drops add through the hierarchy, so the
+3 % is the block's share of the chip's budget, and your grid down to the
+TopMetal1 pins must fit in what is left. With a chip budget of 5 %, for
+example, the chip grid may drop 2 % at the block's pins. If your straps are
+farther apart than 100 um, the block's drop must be analysed again.
+
+Coupler path and loop delay
+---------------------------
+
+Each front end must add the injected sequence (from ``chip_data``) behind its
+correction filter, so that the coupler path the block measures does not
+contain the correction. The delay loop relies on this. Its delay estimate is
+a smoothed measurement of the raw path, and if the correction were inside the
+measured path the estimate would walk to its limit.
+
+Software sets ``LOOP_DELAY`` to the nominal number of samples from the chip
+bus pins back to the coupled-sum pins. The block measures each chain's delay
+within plus or minus 4 samples of that value, so every chain's own path must
+lie in that range.
+
+Applying the corrections
+------------------------
+
+Each result pass sends 64 words on the correction bus, four per chain, laid
+out as :doc:`spec` gives them. The front end of chain k keeps the words
+addressed to it and applies them together once word 3 has arrived. Bits
+63:32 of each result stay in the results SRAM for software and are not sent.
+
+The correction is a complex gain ``G`` and a delay of ``-4 * delta``
+samples, where ``delta`` is the chain's delay estimate (word 3). The delay is
+split into a whole-sample part ``W`` (word 3) and a fraction, which the four
+taps ``h0`` to ``h3`` (words 1 and 2) interpolate. The front end computes::
+
+    y[n] = G * ( h0 x[n-W+1] + h1 x[n-W] + h2 x[n-W-1] + h3 x[n-W-2] )
+
+``W`` can be as low as -4, so the filter reaches 5 samples ahead of ``n``.
+Every front end must therefore add the same fixed base latency of at least 5
+samples, which makes the correction causal and shifts all chains equally.
+
+Until a chain has its first valid result it is sent the neutral gain
+(1.0, 0) with the taps of its current delay, and word 3 carries the NEUTRAL
+flag. A weak chain keeps its previous delay and gain. Neither case needs
+handling in the front end.
+
+Scan and test
+-------------
+
+The block has 9 scan chains. Chains 0 to 7 run on ``clk_core`` and chain 8 on
+``clk_reg``.
+
+==========  =========================================================
+mode        what you drive
+==========  =========================================================
+func        ``scan_en`` = 0 and ``test_mode`` = 0
+shift       ``scan_en`` = 1, ``test_mode`` = 1, 25 MHz on both clock pins
+==========  =========================================================
+
+In shift mode ``test_mode`` bypasses both reset synchronisers, so the tester
+controls ``rst_core_n`` and ``rst_reg_n`` directly. ``scan_in`` and
+``scan_out`` are timed at 16 ns of the 40 ns shift clock. Tie ``scan_en`` and
+``test_mode`` to 0 on a chip without scan.
+
+The SRAM macros' BIST ports are tied off inside the block. You can test the
+memories through the register port instead. The free sequence set and the
+three tables can be written and read back, and a swap with ``ENABLE`` at 0
+completes at once, which brings the other sequence set within reach. The
+average and results memories can only be read.
+
+Views
+-----
+
+The Makefile builds these views for hand-off:
+
+============  ============================================================
+view          content
+============  ============================================================
+GDS           full layout with the SRAM macros merged in
+LEF           abstract with the outline, pins, supply pins and obstructions
+Liberty       timing model per corner: slow (1.08 V, 125 C), typical
+              (1.20 V, 25 C) and fast (1.32 V, -40 C)
+netlist       routed Verilog netlist with the scan chains stitched
+SPEF          parasitics of the routed block
+SDC           constraints for the func and the shift mode
+============  ============================================================
+
+Revisions
+---------
+
+There are two revisions, the base and the final drop. They have the same
+outline, the same pins and the same power grid, so you can swap one set of
+views for the other without changing the chip. Software tells them apart by
+the revision number in ``VERSION``.
+
+The final drop adds an outlier gate to the average unit. A chain whose new
+dump differs too much from its average is not averaged that segment, and
+its counter counts it. The drop uses the addresses that the base revision
+reserves:
+
+=============  ======  ==========================================================
+address        access  contents in the final drop
+=============  ======  ==========================================================
+0x810-0x81F    RW      outlier threshold per chain, reset to all ones
+0x820-0x823    R, W    outlier counters, four 8-bit counters a word, saturating
+                       at 255, cleared by a write
+=============  ======  ==========================================================
+
+In the base revision these addresses read 0.
