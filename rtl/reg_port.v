@@ -1,0 +1,88 @@
+// Register port, clk_reg side
+
+module reg_port (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        reg_req,
+    input  wire        reg_we,
+    input  wire [11:0] reg_addr,
+    input  wire [31:0] reg_wdata,
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata,
+
+    output reg         req,
+    output reg         req_we,
+    output reg  [11:0] req_addr,
+    output reg  [31:0] req_wdata,
+    input  wire        ack_sync,
+    input  wire [31:0] ack_rdata
+);
+
+    // Cycles to wait after a dropped request before the next one starts. An
+    // acknowledge the core raised just before it saw the request fall takes
+    // up to four clk_reg cycles to clear, and must not complete the next access.
+    localparam [2:0] SETTLE_CYCLES = 3'd6;
+
+    reg       ack_seen;
+    reg [2:0] settle;
+
+    // Sample the acknowledge once more
+    // Only rst_reg_n clears this flop, so a core reset that clears the
+    // synchroniser cannot reach reg_ack, the release and the capture apart.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_seen <= 1'b0;
+        end else begin
+            ack_seen <= ack_sync;
+        end
+    end
+
+    wire start = reg_req & !req & !reg_ack & !ack_seen & (settle == 3'd0);
+    wire finish = req & reg_req & ack_seen;
+    wire abandon = req & !reg_req;
+
+    // Run the handshake
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req <= 1'b0;
+            reg_ack <= 1'b0;
+            settle <= 3'd0;
+        end else begin
+            if (start) begin
+                req <= 1'b1;
+            end else if (finish | abandon) begin
+                req <= 1'b0;
+            end
+
+            if (finish) begin
+                reg_ack <= 1'b1;
+            end else if (!reg_req & !ack_seen) begin
+                reg_ack <= 1'b0;
+            end
+
+            if (abandon) begin
+                settle <= SETTLE_CYCLES;
+            end else if (settle != 3'd0) begin
+                settle <= settle - 3'd1;
+            end
+        end
+    end
+
+    // Hold the access fields for the core
+    always @(posedge clk) begin
+        if (start) begin
+            req_we <= reg_we;
+            req_addr <= reg_addr;
+            req_wdata <= reg_wdata;
+        end
+    end
+
+    // Capture read data
+    always @(posedge clk) begin
+        if (finish) begin
+            reg_rdata <= ack_rdata;
+        end
+    end
+
+endmodule
