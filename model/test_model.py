@@ -1,0 +1,212 @@
+# cpcal model tests
+
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cpcal_model as cm  # noqa: E402
+import gen_cases as gen  # noqa: E402
+
+STANDARD = gen.standard_set(101)
+
+
+def say(text):
+    print("  " + text, flush=True)
+
+
+def magnitude_error(engine, k, amplitude):
+    # relative error of A against the CORDIC gain times |x| = 32 |a|
+    true = cm.CORDIC_GAIN * 32 * abs(complex(*amplitude))
+    return engine.passes[-1]["chains"][k]["A"] / true - 1
+
+
+def delta_of(samples):
+    return max(-32768, min(32767, samples * 8192))
+
+
+def direct_correlation(seq, i, j, shift):
+    # 8 * sum over n of signal_j(n - shift) * conj(reference_i(n)) * (1 + j) / 2
+    chips = gen.chips_from_seq(seq)
+    held = np.repeat(chips, cm.CHIP_SAMPLES, axis=1)
+    signal = np.roll(held[j], shift)
+    total = 8 * np.sum(signal * np.conj(held[i]) * (1 + 1j) / 2)
+    return int(round(total.real)), int(round(total.imag))
+
+
+def mean_pair(a, b):
+    return ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
+
+
+class DelayLoop(unittest.TestCase):
+
+    def test_dr1_two_samples(self):
+        print("\nDR-1: one chain at two samples settles at delta 0.5", flush=True)
+        amplitudes = [(0, 0)] * cm.CHAINS
+        amplitudes[5] = (640, -310)
+        amplitudes[9] = (-2, 5)
+        delays = [0] * cm.CHAINS
+        delays[5] = 2
+        for lags in (3, 2):
+            ctrl = cm.ctrl_value(enable=1, sweeps=3, loop_shift=1)
+            engine = cm.run_static(STANDARD, amplitudes, delays, lags, ctrl, 20000, 6000, 20)
+            track = [record["chains"][5]["delta_new"] for record in engine.passes]
+            say("LAGS=%d delta of chain 5 by pass: %s" % (lags, " ".join(map(str, track))))
+            for p, value in enumerate(track[12:], 12):
+                self.assertLessEqual(abs(value - 16384), 16, "pass %d delta %d" % (p, value))
+            self.assertLessEqual(max(track[12:]) - min(track[12:]), 8)
+
+    def test_dr2_amplitude(self):
+        print("\nDR-2: A within 1% at delta 0.5 and 1, alone and with leakage", flush=True)
+        ctrl = cm.ctrl_value(enable=1, sweeps=3, loop_shift=1, loop_delay=4)
+        for lags in (3, 2):
+            for samples, k, amplitude in ((2, 3, (180, 240)), (4, 11, (-150, 45))):
+                amplitudes = [(0, 0)] * cm.CHAINS
+                amplitudes[k] = amplitude
+                delays = [0] * cm.CHAINS
+                delays[k] = samples
+                engine = cm.run_static(STANDARD, amplitudes, delays, lags, ctrl, 4000, 500, 14)
+                error = magnitude_error(engine, k, amplitude)
+                delta = engine.result.delta[k]
+                say("LAGS=%d alone, %d samples: delta %d, A error %+.4f%%" % (lags, samples, delta, 100 * error))
+                self.assertLess(abs(error), 0.01)
+
+            amplitudes = gen.scaled(np.random.default_rng(303), cm.CHAINS, 40, 60)
+            amplitudes[3] = (180, 240)
+            amplitudes[11] = (-150, 45)
+            delays = [0, -1, 1, 2, 0, 0, -2, 0, 1, 0, 0, 4, 0, -1, 0, 0]
+            engine = cm.run_static(STANDARD, amplitudes, delays, lags, ctrl, 4000, 500, 14)
+            for k in (3, 11):
+                error = magnitude_error(engine, k, amplitudes[k])
+                say("LAGS=%d with others, chain %d at %d samples: delta %d, A error %+.4f%%" % (
+                    lags, k, delays[k], engine.result.delta[k], 100 * error))
+                self.assertLess(abs(error), 0.01)
+
+
+class Interpolation(unittest.TestCase):
+
+    def check_pair(self, seq, tables, i, j):
+        worst = 0
+        for samples in range(-4, 5):
+            delta = delta_of(samples)
+            early = direct_correlation(seq, i, j, samples + 4)
+            late = direct_correlation(seq, i, j, samples - 4)
+            expected = {
+                ("prompt", 3): direct_correlation(seq, i, j, samples),
+                ("prompt", 2): mean_pair(early, late),
+                ("early", 3): early,
+                ("late", 3): late,
+            }
+            # The largest delay is one LSB short of 4 samples.
+            allowed = 1 if samples == 4 else 0
+            for (use, lags), want in expected.items():
+                got = cm.coefficient(tables, i, j, delta, use, lags)
+                error = max(abs(got[0] - want[0]), abs(got[1] - want[1]))
+                worst = max(worst, error)
+                self.assertLessEqual(error, allowed, "pair (%d, %d) %s LAGS=%d at %d samples: %s, direct %s" % (
+                    i, j, use, lags, samples, got, want))
+        return worst
+
+    def test_dr3_interpolation(self):
+        print("\nDR-3: interpolated coefficients against direct correlation", flush=True)
+        tables = cm.make_tables(STANDARD)
+        for i, j in ((0, 0), (2, 7), (7, 2), (13, 4), (15, 15)):
+            worst = self.check_pair(STANDARD, tables, i, j)
+            say("random pair (%d, %d): largest difference %d LSB" % (i, j, worst))
+
+        walsh = gen.walsh_pair_set(11)
+        tables = cm.make_tables(walsh)
+        entries = [tables[m][1] for m in range(3)]
+        say("Walsh pair T_0, T_1, T_2 of (0, 1): %s" % entries)
+        self.assertEqual(entries, [(4096, 4096), (0, 0), (4096, 4096)])
+        worst = self.check_pair(walsh, tables, 0, 1)
+        say("Walsh pair (0, 1): largest difference %d LSB" % worst)
+
+
+class MeanReference(unittest.TestCase):
+
+    def test_dr4_lags2_alone(self):
+        print("\nDR-4: LAGS=2 chain alone at -4..4 samples", flush=True)
+        k = 6
+        amplitude = (-350, 520)
+        ctrl = cm.ctrl_value(enable=1, sweeps=3, loop_shift=1, loop_delay=4)
+        for samples in range(-4, 5):
+            amplitudes = [(0, 0)] * cm.CHAINS
+            amplitudes[k] = amplitude
+            delays = [0] * cm.CHAINS
+            delays[k] = samples
+            engine = cm.run_static(STANDARD, amplitudes, delays, 2, ctrl, 4000, 500, 16)
+            x = complex(*engine.x[k])
+            error_x = abs(x / (32 * complex(*amplitude)) - 1)
+            error_a = magnitude_error(engine, k, amplitude)
+            delta = engine.result.delta[k]
+            say("%+d samples: delta %6d, x error %.4f%%, A error %+.4f%%" % (samples, delta, 100 * error_x, 100 * error_a))
+            self.assertLess(error_x, 0.01)
+            self.assertLess(abs(error_a), 0.01)
+            self.assertLess(abs(delta - delta_of(samples)), 328)
+
+
+class Leakage(unittest.TestCase):
+
+    def test_leakage_pass(self):
+        print("\nLeakage: one-chip cross-correlation of 1/16 between chains 0 and 1", flush=True)
+        seq = gen.leakage_set(7)
+        amplitudes = [(60, 40)] * cm.CHAINS
+        delays = [0] * cm.CHAINS
+        ctrl = cm.ctrl_value(enable=1, sweeps=3, loop_shift=1)
+        for lags in (3, 2):
+            with_pass = cm.run_static(seq, amplitudes, delays, lags, ctrl, 4000, 500, 1)
+            without = cm.run_static(seq, amplitudes, delays, lags, ctrl, 4000, 500, 1, leakage=False)
+            d_with = with_pass.passes[0]["chains"][0]["D"] / 32768
+            d_without = without.passes[0]["chains"][0]["D"] / 32768
+            say("LAGS=%d discriminator of chain 0: %+.4f with the pass, %+.4f without" % (lags, d_with, d_without))
+            self.assertLess(abs(d_with), 0.01)
+            self.assertTrue(0.05 < abs(d_without) < 0.075)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_formats_and_units(self):
+        print("\nArithmetic: shifts, divider, CORDIC, taps and registers", flush=True)
+        self.assertEqual(cm.asr(-1, 4), -1)
+        self.assertEqual(cm.asr(-17, 4), -2)
+        self.assertEqual(cm.sat(70000, 16), 32767)
+        self.assertEqual(cm.satu(-5, 16), 0)
+        self.assertEqual(cm.div(5, 0), (65535, True, False))
+        self.assertEqual(cm.div(7, 7), (65535, False, True))
+        self.assertEqual(cm.div(6, 7), ((6 << 16) // 7, False, False))
+        say("divider flags as specified")
+
+        magnitude, angle = cm.cordic_vector(10000, 0)
+        self.assertLessEqual(abs(cm.signed(angle, 16)), 2)
+        self.assertLess(abs(magnitude / (cm.CORDIC_GAIN * 10000) - 1), 1e-3)
+        magnitude, angle = cm.cordic_vector(-10000, 10000)
+        self.assertLess(abs(angle - 24576), 3)
+        x, y = cm.cordic_rotate(10000, 16384)
+        self.assertLess(abs(x), 4)
+        self.assertLess(abs(y / (cm.CORDIC_GAIN * 10000) - 1), 1e-3)
+        say("CORDIC vectoring and rotation on the axes")
+
+        self.assertEqual(cm.taps(0), (0, (0, 16384, 0, 0)))
+        for delta in (-32768, -12345, -1, 1, 8191, 20000, 32767):
+            whole, h = cm.taps(delta)
+            self.assertLessEqual(abs(sum(h) - 16384), 4, "taps of %d sum to %d" % (delta, sum(h)))
+            self.assertTrue(-4 <= whole <= 4)
+        say("taps sum to 1.0 over the delay range")
+
+        y = cm.average_component(0, 100, False, 4)
+        self.assertEqual(y, 25600)
+        self.assertEqual(cm.average_component(y, -100, True, 4), 25600 + ((-25600 - 25600) >> 4))
+        registers = cm.Registers(3)
+        self.assertEqual(registers.read(cm.ADDR_CTRL), 0x2420)
+        self.assertEqual(registers.read(cm.ADDR_VERSION), 0x301)
+        registers.write(cm.ADDR_CTRL, cm.CTRL_SWAP)
+        self.assertEqual(registers.read(cm.ADDR_CTRL), 0x2 | 0)
+        self.assertEqual(registers.read(cm.ADDR_STATUS) & 3, 3)
+        say("average, CTRL reset, VERSION and swap while disabled")
+
+
+if __name__ == "__main__":
+    unittest.main()
