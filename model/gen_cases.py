@@ -222,7 +222,6 @@ def case_list():
                       ctrl=control(sweeps=2, loop_shift=1, loop_delay=0), a_ref=20000, a_min=6000, passes=12))
 
     # dr2: known amplitudes at two and four samples
-    amplitudes = [(40, -25)] * cm.CHAINS
     amplitudes = scaled(np.random.default_rng(303), cm.CHAINS, 20, 40)
     amplitudes[3] = (300, 400)
     amplitudes[11] = (-240, 70)
@@ -268,6 +267,17 @@ def case_list():
     cases.append(dict(name="extreme_max", seq=base, amplitudes=amplitudes, delays=delays, P=255,
                       ctrl=control(sweeps=3, avg_shift=15, loop_shift=15, loop_delay=255), a_ref=2500, a_min=600,
                       passes=4))
+
+    # leakage: the one-chip cross-correlation of 1/16 between chains 0 and 1
+    cases.append(dict(name="leakage", seq=leakage_set(7), amplitudes=[(60, 40)] * cm.CHAINS, delays=[0] * cm.CHAINS,
+                      P=2, ctrl=control(sweeps=3, loop_shift=2, loop_delay=2), a_ref=3000, a_min=600, passes=3))
+
+    # walsh: a Walsh pair with large one-chip cross terms among plain random
+    # chains that are not orthogonal at lag 0
+    amplitudes = scaled(np.random.default_rng(707), cm.CHAINS, 55, 80)
+    delays = [1, -1, 0, 3, 0, -2, 0, 0, 2, 0, 0, -4, 0, 1, 0, 4]
+    cases.append(dict(name="walsh", seq=walsh_pair_set(11), amplitudes=amplitudes, delays=delays, P=40,
+                      ctrl=control(sweeps=3, loop_shift=1, loop_delay=40), a_ref=3000, a_min=600, passes=5))
     return cases
 
 
@@ -285,6 +295,59 @@ def edge_reference(case, lags):
     return a_ref
 
 
+# case intents
+
+def flags_of(record, k):
+    return record["chains"][k]["flags"]
+
+
+def expect(case, engine):
+    # Check that the case shows what it was made for.
+    name = case["name"]
+    passes = engine.passes
+    last = passes[-1]["chains"]
+    weak_ever = [any(record["chains"][k]["weak"] for record in passes) for k in range(cm.CHAINS)]
+    if name in ("workload", "walsh", "extreme_min", "extreme_max", "leakage", "overflow"):
+        assert not any(weak_ever), "%s: a chain turned weak" % name
+    if name == "dr2":
+        assert not any(chain["weak"] for chain in last), "dr2: a chain weak in the last pass"
+    if name == "dr1":
+        assert abs(last[5]["delta_new"] - 16384) <= 32, "dr1: delta %d" % last[5]["delta_new"]
+        for record in passes:
+            for k in range(cm.CHAINS):
+                if k != 5:
+                    assert flags_of(record, k) & cm.FLAG_NEUTRAL, "dr1: chain %d not neutral" % k
+    if name == "dr2":
+        assert abs(last[3]["delta_new"] - 16384) <= 64, "dr2: delta %d" % last[3]["delta_new"]
+        assert last[11]["delta_new"] >= 32500, "dr2: delta %d" % last[11]["delta_new"]
+    if name == "zero":
+        for record in passes:
+            for k in range(cm.CHAINS):
+                assert flags_of(record, k) == cm.FLAG_WEAK | cm.FLAG_ZERO | cm.FLAG_NEUTRAL, "zero: flags"
+    if name == "muted":
+        for record in passes:
+            assert flags_of(record, 6) & cm.FLAG_NEUTRAL, "muted: chain 6 not neutral"
+        assert weak_ever.count(True) == 1, "muted: other chains weak"
+    if name == "overflow":
+        edge = case["edge_chain"]
+        assert last[edge]["A"] == case["a_ref"], "overflow: edge chain off the edge"
+        for k in range(cm.CHAINS):
+            assert bool(last[k]["flags"] & cm.FLAG_OVERFLOW) == (k == edge), "overflow: chain %d" % k
+    if name == "fade":
+        resent = 0
+        for p in range(1, len(passes)):
+            for k in range(cm.CHAINS):
+                chain = passes[p]["chains"][k]
+                if chain["weak"] and not chain["flags"] & cm.FLAG_NEUTRAL:
+                    assert passes[p]["bus"][4 * k] == passes[p - 1]["bus"][4 * k], "fade: gain not resent"
+                    resent += 1
+        assert resent > 0, "fade: no weak chain with a valid gain"
+    if name == "extreme_min":
+        assert all(len(record["sweeps"]) == 1 for record in passes), "extreme_min: more than one sweep"
+    if name == "leakage":
+        assert abs(passes[0]["chains"][0]["D"]) < 328, "leakage: discriminator %d" % passes[0]["chains"][0]["D"]
+
+
 def main():
     os.makedirs(ROOT, exist_ok=True)
     for case in case_list():
@@ -294,6 +357,7 @@ def main():
             if instance["a_ref"] is None:
                 instance["a_ref"] = edge_reference(case, lags)
             engine = build(instance, lags)
+            expect(instance, engine)
             write_case(instance, lags, engine)
             last = engine.passes[-1]["chains"]
             weak = sum(1 for chain in last if chain["weak"])
