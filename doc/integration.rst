@@ -5,8 +5,7 @@ Integration
 its signal pins on all four edges (see :doc:`floorplan`). It needs two
 clocks, two resets and the chip's TopMetal2 supply straps. It drives the
 chip bus to the front ends and returns one gain and one fractional delay per
-transmit chain on the correction bus. This page lists what you must provide
-around it and how the front ends must use its results.
+transmit chain on the correction bus.
 
 Clocks and resets
 -----------------
@@ -47,9 +46,9 @@ Coupler path and loop delay
 
 Each front end must add the injected sequence (from ``chip_data``) behind its
 correction filter, so that the coupler path the block measures does not
-contain the correction. The delay loop relies on this. Its delay estimate is
-a smoothed measurement of the raw path, and if the correction were inside the
-measured path the estimate would walk to its limit.
+contain the correction. The delay loop relies on this, because its delay
+estimate is a smoothed measurement of the raw path. With the correction
+inside the measured path the estimate would settle at half the true delay.
 
 Software sets ``LOOP_DELAY`` to the nominal number of samples from the chip
 bus pins back to the coupled-sum pins. The block measures each chain's delay
@@ -60,9 +59,9 @@ Applying the corrections
 ------------------------
 
 Each result pass sends 64 words on the correction bus, four per chain, laid
-out as :doc:`spec` gives them. The front end of chain k keeps the words
-addressed to it and applies them together once word 3 has arrived. Bits
-63:32 of each result stay in the results SRAM for software and are not sent.
+out as :doc:`spec` gives them. The front end of chain k keeps the words with
+``corr_chain`` = k and should apply them together once word 3 has arrived,
+so that a new gain never meets old taps.
 
 The correction is a complex gain ``G`` and a delay of ``-4 * delta``
 samples, where ``delta`` is the chain's delay estimate (word 3). The delay is
