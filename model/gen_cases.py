@@ -164,8 +164,8 @@ def build(case, lags):
     return engine
 
 
-def write_case(case, lags, engine):
-    folder = os.path.join(ROOT, "%s_l%d" % (case["name"], lags))
+def write_case(case, lags, engine, root=ROOT):
+    folder = os.path.join(root, "%s_l%d" % (case["name"], lags))
     os.makedirs(folder, exist_ok=True)
     setup = [0] * 64
     setup[0] = lags
@@ -348,8 +348,8 @@ def expect(case, engine):
         assert abs(passes[0]["chains"][0]["D"]) < 328, "leakage: discriminator %d" % passes[0]["chains"][0]["D"]
 
 
-def main():
-    os.makedirs(ROOT, exist_ok=True)
+def generate(root=ROOT, report=print):
+    os.makedirs(root, exist_ok=True)
     for case in case_list():
         check_case(case)
         for lags in (3, 2):
@@ -358,13 +358,12 @@ def main():
                 instance["a_ref"] = edge_reference(case, lags)
             engine = build(instance, lags)
             expect(instance, engine)
-            write_case(instance, lags, engine)
+            write_case(instance, lags, engine, root)
             last = engine.passes[-1]["chains"]
             weak = sum(1 for chain in last if chain["weak"])
-            print("%-12s LAGS=%d  %2d passes  weak %2d  delta %s" % (
-                case["name"], lags, instance["passes"], weak, " ".join(str(c["delta_new"]) for c in last)),
-                flush=True)
+            report("%-12s LAGS=%d  %2d passes  weak %2d  delta %s" % (
+                case["name"], lags, instance["passes"], weak, " ".join(str(c["delta_new"]) for c in last)))
 
 
 if __name__ == "__main__":
-    main()
+    generate(report=lambda line: print(line, flush=True))

@@ -1,7 +1,9 @@
 # cpcal model tests
 
+import filecmp
 import os
 import sys
+import tempfile
 import unittest
 
 import numpy as np
@@ -164,6 +166,40 @@ class Leakage(unittest.TestCase):
             say("LAGS=%d discriminator of chain 0: %+.4f with the pass, %+.4f without" % (lags, d_with, d_without))
             self.assertLess(abs(d_with), 0.01)
             self.assertTrue(0.05 < abs(d_without) < 0.075)
+
+
+class Consistency(unittest.TestCase):
+
+    def test_dumps_match_tables(self):
+        print("\nConsistency: a dump of one chain at -4, 0, 4 samples is a times T / 8", flush=True)
+        tables = cm.make_tables(STANDARD)
+        amplitude = (213, -97)
+        for j, samples, m in ((4, -4, 0), (9, 0, 1), (14, 4, 2)):
+            amplitudes = [(0, 0)] * cm.CHAINS
+            amplitudes[j] = amplitude
+            delays = [0] * cm.CHAINS
+            delays[j] = samples
+            dumps = cm.correlation_dumps(STANDARD, amplitudes, delays, 3)
+            for k in range(cm.CHAINS):
+                entry = tables[m][16 * k + j]
+                want = cm.cmul(amplitude, entry)
+                self.assertEqual(want[0] % 8, 0)
+                self.assertEqual(dumps[k][1], (want[0] // 8, want[1] // 8), "chain %d in dump %d" % (j, k))
+            say("chain %d at %+d samples agrees with T_%d for all 16 references" % (j, samples, m))
+
+    def test_cases_current(self):
+        print("\nCases: tests/cases matches a fresh run of the generator", flush=True)
+        root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+        with tempfile.TemporaryDirectory() as fresh:
+            gen.generate(fresh, report=lambda line: None)
+            folders = sorted(os.listdir(fresh))
+            self.assertEqual(sorted(name for name in os.listdir(root) if not name.endswith(".rst")), folders)
+            for folder in folders:
+                names = sorted(os.listdir(os.path.join(fresh, folder)))
+                match, mismatch, errors = filecmp.cmpfiles(os.path.join(fresh, folder), os.path.join(root, folder),
+                                                           names, shallow=False)
+                self.assertEqual(mismatch + errors, [], "%s differs from a fresh run" % folder)
+            say("%d folders identical" % len(folders))
 
 
 class Arithmetic(unittest.TestCase):
