@@ -244,6 +244,11 @@ def case_list():
     cases.append(dict(name="zero", seq=base, amplitudes=[(0, 0)] * cm.CHAINS, delays=[0] * cm.CHAINS, P=0,
                       ctrl=control(sweeps=2, loop_shift=2, loop_delay=0), a_ref=4000, a_min=300, passes=3))
 
+    # zero_nomin: no coupling and A_MIN = 0, so no chain is weak and the
+    # divisions by zero drive the gains and delays
+    cases.append(dict(name="zero_nomin", seq=base, amplitudes=[(0, 0)] * cm.CHAINS, delays=[0] * cm.CHAINS, P=0,
+                      ctrl=control(sweeps=1, loop_shift=1, loop_delay=0), a_ref=4000, a_min=0, passes=3))
+
     # muted: chain 6 silent
     amplitudes = scaled(np.random.default_rng(404), cm.CHAINS, 60, 100)
     amplitudes[6] = (0, 0)
@@ -324,6 +329,11 @@ def expect(case, engine):
         for record in passes:
             for k in range(cm.CHAINS):
                 assert flags_of(record, k) == cm.FLAG_WEAK | cm.FLAG_ZERO | cm.FLAG_NEUTRAL, "zero: flags"
+    if name == "zero_nomin":
+        for record in passes:
+            for k in range(cm.CHAINS):
+                assert flags_of(record, k) == cm.FLAG_ZERO, "zero_nomin: flags"
+        assert all(chain["delta_new"] < -20000 for chain in last), "zero_nomin: delays"
     if name == "muted":
         for record in passes:
             assert flags_of(record, 6) & cm.FLAG_NEUTRAL, "muted: chain 6 not neutral"
