@@ -114,8 +114,8 @@ address        access  contents
 0x400-0x47F    R       average SRAM, word (a - 0x400) >> 1; even a: bits 31:0 (I), odd: 63:32 (Q)
 0x480-0x4FF    R       results SRAM, word (a - 0x480) >> 1; even a: bits 31:0, odd: 63:32
 0x800          RW      CTRL
-0x801          RW      A_REF, bits 15:0
-0x802          RW      A_MIN, bits 15:0
+0x801          RW      A_REF, bits 15:0, reset 0x1000
+0x802          RW      A_MIN, bits 15:0, reset 0x0040
 0x803          R, W    STATUS; a write of any value clears DROPPED and WEAK
 0x804          R       VERSION
 0x810-0x81F    R       reserved for the outlier thresholds of the final drop, read 0

@@ -106,7 +106,8 @@ A dump is discarded, not averaged, in three cases:
 * It is the first dump after the correlators changed set at a swap. That
   segment straddles two sets. Discarding it also clears every chain's loaded
   bit, so that the next dump, the first that is wholly of the new set, loads
-  the average.
+  the average. It does so even when the engine is still busy and the dump is
+  dropped for that reason too.
 * The engine is still busy with the previous segment. The dump is dropped and
   ``STATUS.DROPPED`` counts it.
 
@@ -124,8 +125,8 @@ for Q. ``y`` is the dump scaled by 2**8 and averaged, per component::
     else:          y = d << 8
 
 The result always lies between the old ``y`` and ``d << 8``, so it fits in 32
-bits. ``loaded[k]`` is cleared by ``rst_core_n`` and by a discarded swap dump
-(above), and set when chain k's load has been written. The average phase
+bits. ``loaded[k]`` is cleared by ``rst_core_n``, by a discarded swap dump
+(above) and by a swap that completes at once, and set when chain k's load has been written. The average phase
 reads all lags of a chain and then writes them, so it takes ``2*LAGS`` cycles
 of the SRAM per chain.
 
@@ -158,6 +159,13 @@ serve both values of ``LAGS``: they are single-reference correlations, and
 the ``LAGS`` = 2 solve builds the mean reference's correlation from them.
 
 Software computes and loads the tables. ``model/`` has the generator.
+
+The leakage pass removes the other chains' correlation from the early and
+late averages, but not a chain's own correlation one chip away. Sequences
+must therefore have zero autocorrelation at a shift of one chip, or the
+discriminator of each chain is biased by its own sidelobe (a random sequence
+gives up to about 0.25 sample). The sequences of the test cases are built
+that way.
 
 Interpolation
 ~~~~~~~~~~~~~

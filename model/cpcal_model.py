@@ -156,10 +156,11 @@ def correlation_dumps(seq, amplitudes, delays, lags, skew=0):
 # dump handling and average
 
 def dump_action(first, straddle, busy):
-    if busy:
-        return "drop"
+    # A straddling dump clears the loaded bits even when it is dropped
     if straddle:
         return "discard_clear"
+    if busy:
+        return "drop"
     if first:
         return "discard"
     return "average"
@@ -483,6 +484,8 @@ CTRL_MASK = 0x00FFFF37
 CTRL_RESET = 0x00002420
 
 ADDR_CTRL = 0x800
+A_REF_RESET = 0x1000
+A_MIN_RESET = 0x0040
 ADDR_A_REF = 0x801
 ADDR_A_MIN = 0x802
 ADDR_STATUS = 0x803
@@ -527,8 +530,8 @@ class Registers:
     def __init__(self, lags):
         self.lags = lags
         self.ctrl = CTRL_RESET
-        self.a_ref = 0
-        self.a_min = 0
+        self.a_ref = A_REF_RESET
+        self.a_min = A_MIN_RESET
         self.pending = False
         self.inj_set = 0
         self.cor_set = 0
