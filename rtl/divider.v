@@ -14,24 +14,18 @@ module divider (
 
     reg        busy;
     reg [2:0]  count;
-    reg        special;
     reg        zero_run;
     reg        overflow_run;
     reg [31:0] remainder;
     reg [31:0] divisor;
-    reg [33:0] divisor3;
     reg [13:0] partial;
 
-    wire den_zero = (den == 32'd0);
-    wire num_ge   = (num >= den);
-
-    // Try the three multiples of the divisor
+    // Try the three multiples of the divisor; three times the divisor is
+    // left as two terms so that no adder precedes the subtraction
     wire [33:0] shifted = {remainder, 2'b00};
     wire [34:0] diff1   = {1'b0, shifted} - {3'b000, divisor};
     wire [34:0] diff2   = {1'b0, shifted} - {2'b00, divisor, 1'b0};
-    wire [34:0] diff3   = {1'b0, shifted} - {1'b0, divisor3};
-
-    wire unused_bits = ^{diff1[33:32], diff2[33:32], diff3[33:32]};
+    wire [34:0] diff3   = {1'b0, shifted} - {3'b000, divisor} - {2'b00, divisor, 1'b0};
 
     reg [1:0]  digit;
     reg [31:0] remainder_next;
@@ -52,13 +46,18 @@ module divider (
         end
     end
 
-    // Control
+    // Check the operands during the first step, while they are still intact
+    wire den_zero = (divisor == 32'd0);
+    wire num_ge   = (remainder >= divisor);
+
+    wire unused_bits = ^{diff1[33:32], diff2[33:32], diff3[33:32]};
+
+    // Count the steps and deliver the result
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy         <= 1'b0;
             count        <= 3'd0;
             done         <= 1'b0;
-            special      <= 1'b0;
             zero_run     <= 1'b0;
             overflow_run <= 1'b0;
             quotient     <= 16'd0;
@@ -67,19 +66,20 @@ module divider (
         end else begin
             done <= 1'b0;
             if (start) begin
-                busy         <= 1'b1;
-                count        <= 3'd0;
-                special      <= den_zero | num_ge;
-                zero_run     <= den_zero;
-                overflow_run <= !den_zero & num_ge;
+                busy  <= 1'b1;
+                count <= 3'd0;
             end else if (busy) begin
                 count <= count + 3'd1;
+                if (count == 3'd0) begin
+                    zero_run     <= den_zero;
+                    overflow_run <= !den_zero & num_ge;
+                end
                 if (count == 3'd7) begin
                     busy     <= 1'b0;
                     done     <= 1'b1;
                     zero     <= zero_run;
                     overflow <= overflow_run;
-                    if (special)
+                    if (zero_run || overflow_run)
                         quotient <= 16'hFFFF;
                     else
                         quotient <= {partial, digit};
@@ -88,12 +88,11 @@ module divider (
         end
     end
 
-    // Datapath
+    // Step the remainder
     always @(posedge clk) begin
         if (start) begin
             remainder <= num;
             divisor   <= den;
-            divisor3  <= {2'b00, den} + {1'b0, den, 1'b0};
         end else if (busy) begin
             remainder <= remainder_next;
             partial   <= {partial[11:0], digit};

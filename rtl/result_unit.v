@@ -49,21 +49,20 @@ module result_unit (
     // hand-off. Chains start at least 32 cycles apart, so every register
     // below is rewritten only after its last use by the previous chain.
     localparam [4:0] SLOT_WAIT = 5'd31;
-    localparam T_VEC_X    = 0;
-    localparam T_VEC_E    = 1;
-    localparam T_VEC_L    = 2;
-    localparam T_MAG_X    = 15;
-    localparam T_MAG_E    = 16;
-    localparam T_MAG_L    = 17;
-    localparam T_WEAK     = 18;
-    localparam T_DECIDE   = 19;
-    localparam T_GAIN     = 24;
-    localparam T_DISC     = 33;
-    localparam T_STEP     = 34;
-    localparam T_CLAMP    = 35;
-    localparam T_TAPS     = 36;
-    localparam T_ROTATED  = 39;
-    localparam T_EMIT     = 42;
+    localparam T_VEC_E    = 0;
+    localparam T_VEC_L    = 1;
+    localparam T_MAG_X    = 14;
+    localparam T_MAG_E    = 15;
+    localparam T_MAG_L    = 16;
+    localparam T_WEAK     = 17;
+    localparam T_DECIDE   = 18;
+    localparam T_GAIN     = 23;
+    localparam T_DISC     = 32;
+    localparam T_STEP     = 33;
+    localparam T_TAPS     = 34;
+    localparam T_ROTATED  = 38;
+    localparam T_HEAD     = 39;
+    localparam T_TAPS_OUT = 40;
 
     // Stall and clock gates
     wire result_phase = (phase == 2'd3);
@@ -91,7 +90,7 @@ module result_unit (
 
     // Hand-off and schedule tokens
     reg  [4:0]      slot_wait;
-    reg  [T_EMIT:0] token;
+    reg  [T_TAPS_OUT:0] token;
     wire            handoff = lk_valid & lk_ready;
 
     assign lk_ready = advance & (slot_wait == 5'd0);
@@ -99,9 +98,9 @@ module result_unit (
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             slot_wait <= 5'd0;
-            token     <= {(T_EMIT+1){1'b0}};
+            token     <= {(T_TAPS_OUT+1){1'b0}};
         end else begin
-            token <= {token[T_EMIT-1:0], handoff};
+            token <= {token[T_TAPS_OUT-1:0], handoff};
             if (handoff)
                 slot_wait <= SLOT_WAIT;
             else if (slot_wait != 5'd0)
@@ -110,8 +109,6 @@ module result_unit (
     end
 
     reg [3:0]  chain;
-    reg [17:0] x_i;
-    reg [17:0] x_q;
     reg [17:0] e_i;
     reg [17:0] e_q;
     reg [17:0] l_i;
@@ -120,8 +117,6 @@ module result_unit (
     always @(posedge gclk) begin
         if (handoff) begin
             chain <= lk_chain;
-            x_i   <= lk_x_i;
-            x_q   <= lk_x_q;
             e_i   <= lk_e_i;
             e_q   <= lk_e_q;
             l_i   <= lk_l_i;
@@ -159,24 +154,26 @@ module result_unit (
     assign div_done = quotient_done & solve_phase;
     assign div_q    = quotient;
 
-    // Shared CORDIC: three vectorings, then the gain rotation
+    // Shared CORDIC: three vectorings, then the gain rotation. The vector x
+    // enters straight from the hand-off registers of the solver in the
+    // hand-off cycle, when no other operation of the schedule is due.
     reg  [15:0] neg_phi;
     reg  [19:0] cordic_x_in;
     reg  [19:0] cordic_y_in;
 
     always @(*) begin
-        if (token[T_VEC_X]) begin
-            cordic_x_in = {{2{x_i[17]}}, x_i};
-            cordic_y_in = {{2{x_q[17]}}, x_q};
-        end else if (token[T_VEC_E]) begin
+        if (token[T_VEC_E]) begin
             cordic_x_in = {{2{e_i[17]}}, e_i};
             cordic_y_in = {{2{e_q[17]}}, e_q};
         end else if (token[T_VEC_L]) begin
             cordic_x_in = {{2{l_i[17]}}, l_i};
             cordic_y_in = {{2{l_q[17]}}, l_q};
-        end else begin
+        end else if (token[T_GAIN]) begin
             cordic_x_in = {4'd0, quotient};
             cordic_y_in = 20'd0;
+        end else begin
+            cordic_x_in = {{2{lk_x_i[17]}}, lk_x_i};
+            cordic_y_in = {{2{lk_x_q[17]}}, lk_x_q};
         end
     end
 
@@ -271,35 +268,24 @@ module result_unit (
 
     reg  [15:0] disc;
     reg  [17:0] step_full;
-    reg  [17:0] delta_sum;
-    reg  [16:0] delta_neg;
     reg  [15:0] delta_new;
     reg  [16:0] correction;
 
-    wire signed [17:0] step_signed  = step_full;
-    wire signed [17:0] step_scaled  = step_signed >>> loop_shift_cfg;
-    wire        [17:0] step_shift   = chain_weak ? 18'd0 : step_scaled;
+    wire signed [17:0] step_signed = step_full;
+    wire signed [17:0] step_scaled = step_signed >>> loop_shift_cfg;
+    wire        [16:0] step_shift  = chain_weak ? 17'd0 : step_scaled[16:0];
 
+    // The clamp of the update is left out: a step of asr(-D - delta, s)
+    // never carries delta past -D, so the sum always fits 16 bits.
+    // The correction -delta_new is formed beside it for the taps.
     always @(posedge gclk) begin
         if (token[T_DISC]) begin
             disc      <= e_ge_l ? {1'b0, half_q} : 16'd0 - {1'b0, half_q};
             step_full <= ({3'd0, half_q} ^ {18{e_ge_l}}) + ~delta_ex + {16'd0, e_ge_l, !e_ge_l};
         end
         if (token[T_STEP]) begin
-            delta_sum <= delta_ex + step_shift;
-            delta_neg <= ~delta_ex[16:0] + ~step_shift[16:0] + 17'd2;
-        end
-        if (token[T_CLAMP]) begin
-            if (delta_sum[17] && !(&delta_sum[16:15])) begin
-                delta_new  <= 16'h8000;
-                correction <= 17'h08000;
-            end else if (!delta_sum[17] && (|delta_sum[16:15])) begin
-                delta_new  <= 16'h7FFF;
-                correction <= 17'h18001;
-            end else begin
-                delta_new  <= delta_sum[15:0];
-                correction <= delta_neg;
-            end
+            delta_new  <= delta_old + step_shift[15:0];
+            correction <= ~delta_ex[16:0] + ~step_shift + 17'd2;
         end
     end
 
@@ -340,11 +326,11 @@ module result_unit (
         .h3  (tap3)
     );
 
-    reg [63:0] taps;
+    reg [31:0] taps_late;
 
     always @(posedge gclk) begin
-        if (token[T_EMIT])
-            taps <= {tap3, tap2, tap1, tap0};
+        if (token[T_TAPS_OUT])
+            taps_late <= {tap3, tap2};
     end
 
     // Gain, or the previous or neutral gain of a chain_weak chain
@@ -380,11 +366,11 @@ module result_unit (
     wire [7:0]  whole = {{4{correction[16]}}, correction[16:13]};
     wire [4:0]  flags = {1'b0, neutral, flag_overflow, flag_zero, chain_weak};
     wire [63:0] word0 = {phi, mag_x_sat, gain};
-    wire [63:0] word1 = {delta_new, disc, taps[31:0]};
-    wire [63:0] word2 = {mag_l_sat, mag_e_sat, taps[63:32]};
+    wire [63:0] word1 = {delta_new, disc, tap1, tap0};
+    wire [63:0] word2 = {mag_l_sat, mag_e_sat, taps_late};
     wire [63:0] word3 = {32'd0, delta_new, 3'd0, flags, whole};
 
-    wire       load_first = token[T_EMIT];
+    wire       load_first = token[T_HEAD];
     wire       load_next  = q_valid & (q_word != 2'd3);
     wire [1:0] word_next  = load_first ? 2'd0 : q_word + 2'd1;
     wire [3:0] chain_next = load_first ? chain_late : q_chain;
@@ -457,6 +443,6 @@ module result_unit (
     assign rs_busy = rs_en | read_wait1 | read_wait2;
 
     wire unused_bits = ^{cordic_x[19], cordic_x[1:0], cordic_y[1:0], rs_rdata[63:32],
-                         quotient[0]};
+                         quotient[0], step_scaled[17]};
 
 endmodule

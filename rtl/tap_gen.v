@@ -9,39 +9,13 @@ module tap_gen (
     output reg  [15:0] h3
 );
 
-    // Each 18 x 18 product is split on the second operand: the first stage
-    // forms the two 18 x 9 halves and the second stage adds them
-    function [27:0] product_low;
-        input [17:0] x;
-        input [8:0]  y;
-        reg signed [17:0] x_signed;
-        reg signed [9:0]  y_signed;
-        begin
-            x_signed    = x;
-            y_signed    = {1'b0, y};
-            product_low = x_signed * y_signed;
-        end
-    endfunction
-
-    function [26:0] product_high;
-        input [17:0] x;
-        input [8:0]  y;
-        reg signed [17:0] x_signed;
-        reg signed [8:0]  y_signed;
-        begin
-            x_signed     = x;
-            y_signed     = y;
-            product_high = x_signed * y_signed;
-        end
-    endfunction
-
-    function [35:0] product_sum;
-        input [26:0] high;
-        input [27:0] low;
-        begin
-            product_sum = {high, 9'd0} + {{8{low[27]}}, low};
-        end
-    endfunction
+    // With a = u - 2**15, b = u - 2**16 and cc = u + 2**15 every product of
+    // the taps reduces to u*u, u*pab or u*puc plus multiples of 2**15:
+    //   a*b   = u*u + (2**16 - 3u) * 2**15      u*cc = u*u + u * 2**15
+    //   cc*pab = u*pab + pab * 2**15            b*puc = u*puc - puc * 2**16
+    //   a*puc  = u*puc - puc * 2**15
+    // Each of the three products is split on u: the first stage forms the
+    // two halves and the second stage adds them with the other terms.
 
     function [15:0] sat16;
         input [18:0] value;
@@ -55,85 +29,69 @@ module tap_gen (
         end
     endfunction
 
-    // Stage 1: a*b and u*cc halves
-    wire [17:0] u_ext  = {3'b000, u};
-    wire [17:0] node_a = {3'b111, u};
-    wire [17:0] node_b = {3'b110, u};
-    wire [17:0] node_c = {3'b001, u};
-
-    reg [27:0] ab_low;
-    reg [26:0] ab_high;
-    reg [27:0] uc_low;
-    reg [26:0] uc_high;
+    // Stage 1: halves of u*u
+    reg [22:0] square_low;
+    reg [21:0] square_high;
     reg [14:0] u_d1;
-    reg [17:0] neg_b_d1;
+    reg [17:0] ab_offset;
 
     always @(posedge clk) begin
-        ab_low   <= product_low(node_a, node_b[8:0]);
-        ab_high  <= product_high(node_a, node_b[17:9]);
-        uc_low   <= product_low(u_ext, node_c[8:0]);
-        uc_high  <= product_high(u_ext, node_c[17:9]);
-        u_d1     <= u;
-        neg_b_d1 <= 18'd65536 - u_ext;
+        square_low  <= u * u[7:0];
+        square_high <= u * u[14:8];
+        u_d1        <= u;
+        ab_offset   <= 18'd65536 - {3'd0, u} - {2'd0, u, 1'b0};
     end
 
     // Stage 2: pab and puc
-    wire [35:0] ab_full = product_sum(ab_high, ab_low);
-    wire [35:0] uc_full = product_sum(uc_high, uc_low);
+    // The offset of a*b may be negative, which only disturbs bits above 32.
+    wire [35:0] square  = {6'd0, square_high, 8'd0} + {13'd0, square_low};
+    wire [35:0] ab_full = square + {3'd0, ab_offset, 15'd0};
+    wire [35:0] uc_full = square + {6'd0, u_d1, 15'd0};
 
-    reg [17:0] pab;
-    reg [17:0] puc;
+    reg [16:0] pab;
+    reg [15:0] puc;
     reg [14:0] u_d2;
-    reg [17:0] neg_b_d2;
 
     always @(posedge clk) begin
-        pab      <= ab_full[32:15];
-        puc      <= uc_full[32:15];
-        u_d2     <= u_d1;
-        neg_b_d2 <= neg_b_d1;
+        pab  <= ab_full[31:15];
+        puc  <= uc_full[30:15];
+        u_d2 <= u_d1;
     end
 
-    // Stage 3: halves of the four cubic products
-    wire [17:0] u2_ext  = {3'b000, u_d2};
-    wire [17:0] node_a2 = {3'b111, u_d2};
-    wire [17:0] node_c2 = {3'b001, u_d2};
-
-    reg [27:0] up_low;
-    reg [26:0] up_high;
-    reg [27:0] cp_low;
-    reg [26:0] cp_high;
-    reg [27:0] bp_low;
-    reg [26:0] bp_high;
-    reg [27:0] ap_low;
-    reg [26:0] ap_high;
+    // Stage 3: halves of u*pab and u*puc
+    reg [24:0] up_low;
+    reg [23:0] up_high;
+    reg [23:0] uq_low;
+    reg [22:0] uq_high;
+    reg [16:0] pab_d3;
+    reg [15:0] puc_d3;
 
     always @(posedge clk) begin
-        up_low  <= product_low(u2_ext, pab[8:0]);
-        up_high <= product_high(u2_ext, pab[17:9]);
-        cp_low  <= product_low(node_c2, pab[8:0]);
-        cp_high <= product_high(node_c2, pab[17:9]);
-        bp_low  <= product_low(neg_b_d2, puc[8:0]);
-        bp_high <= product_high(neg_b_d2, puc[17:9]);
-        ap_low  <= product_low(node_a2, puc[8:0]);
-        ap_high <= product_high(node_a2, puc[17:9]);
+        up_low  <= pab * u_d2[7:0];
+        up_high <= pab * u_d2[14:8];
+        uq_low  <= puc * u_d2[7:0];
+        uq_high <= puc * u_d2[14:8];
+        pab_d3  <= pab;
+        puc_d3  <= puc;
     end
 
     // Stage 4: h1 and h2 complete; h2 rounds up because it is negated
-    wire [35:0] up_full = product_sum(up_high, up_low);
-    wire [35:0] cp_full = product_sum(cp_high, cp_low);
-    wire [35:0] bp_full = product_sum(bp_high, bp_low) + 36'd131071;
-    wire [35:0] ap_full = product_sum(ap_high, ap_low);
+    wire [35:0] up_sum  = {4'd0, up_high, 8'd0} + {11'd0, up_low};
+    wire [35:0] uq_sum  = {5'd0, uq_high, 8'd0} + {12'd0, uq_low};
+    wire [35:0] h1_full = up_sum + {4'd0, pab_d3, 15'd0};
+    wire [35:0] h2_full = {4'd0, puc_d3, 16'd0} - uq_sum + 36'd131071;
+    wire [35:0] m3_full = uq_sum - {5'd0, puc_d3, 15'd0};
 
-    reg [17:0] m0;
+    reg [16:0] m0;
     reg [17:0] m3;
     reg [15:0] h1_d4;
     reg [15:0] h2_d4;
 
     always @(posedge clk) begin
-        m0    <= up_full[32:15];
-        m3    <= ap_full[32:15];
-        h1_d4 <= sat16(cp_full[35:17]);
-        h2_d4 <= sat16(bp_full[35:17]);
+        m0    <= up_sum[31:15];
+        m3    <= m3_full[32:15];
+        h1_d4 <= sat16(h1_full[35:17]);
+        h2_d4 <= sat16(h2_full[35:17]);
     end
 
     // Stage 5: times 85, the low byte of 21845
@@ -143,14 +101,14 @@ module tap_gen (
     reg [15:0] h2_d5;
 
     always @(posedge clk) begin
-        m0_85 <= {{7{m0[17]}}, m0} * 25'd85;
+        m0_85 <= {8'd0, m0} * 25'd85;
         m3_85 <= {{7{m3[17]}}, m3} * 25'd85;
         h1_d5 <= h1_d4;
         h2_d5 <= h2_d4;
     end
 
     // Stage 6: times 257 completes 21845; h0 rounds up because it is negated
-    wire [35:0] m0_ext  = {{11{m0_85[24]}}, m0_85};
+    wire [35:0] m0_ext  = {11'd0, m0_85};
     wire [35:0] m3_ext  = {{11{m3_85[24]}}, m3_85};
     wire [35:0] h0_full = 36'd262143 - (m0_ext << 8) - m0_ext;
     wire [35:0] h3_full = (m3_ext << 8) + m3_ext;
@@ -162,8 +120,8 @@ module tap_gen (
         h3 <= sat16({h3_full[35], h3_full[35:18]});
     end
 
-    wire unused_bits = ^{ab_full[35:33], ab_full[14:0], uc_full[35:33], uc_full[14:0],
-                         up_full[35:33], up_full[14:0], ap_full[35:33], ap_full[14:0],
-                         cp_full[16:0], bp_full[16:0], h0_full[17:0], h3_full[17:0]};
+    wire unused_bits = ^{ab_full[35:32], ab_full[14:0], uc_full[35:31], uc_full[14:0],
+                         up_sum[35:32], up_sum[14:0], h1_full[16:0], h2_full[16:0],
+                         m3_full[35:33], m3_full[14:0], h0_full[17:0], h3_full[17:0]};
 
 endmodule
