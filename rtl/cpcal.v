@@ -430,20 +430,21 @@ module cpcal #(
     wire [31:0] core_rdata;
 
     reg_port u_port (
-        .clk       (clk_reg),
-        .rst_n     (rst_reg_sync_n),
-        .reg_req   (reg_req),
-        .reg_we    (reg_we),
-        .reg_addr  (reg_addr),
-        .reg_wdata (reg_wdata),
-        .reg_ack   (reg_ack),
-        .reg_rdata (reg_rdata),
-        .req       (port_req),
-        .req_we    (port_we),
-        .req_addr  (port_addr),
-        .req_wdata (port_wdata),
-        .ack_sync  (port_ack),
-        .ack_rdata (core_rdata)
+        .clk        (clk_reg),
+        .rst_n      (rst_reg_sync_n),
+        .rst_core_n (rst_core_reg_n),
+        .reg_req    (reg_req),
+        .reg_we     (reg_we),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .req        (port_req),
+        .req_we     (port_we),
+        .req_addr   (port_addr),
+        .req_wdata  (port_wdata),
+        .ack_sync   (port_ack),
+        .ack_rdata  (core_rdata)
     );
 
     reg_cdc u_cdc (

@@ -3,12 +3,13 @@
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        rst_core_n,
 
     input  wire        reg_req,
     input  wire        reg_we,
     input  wire [11:0] reg_addr,
     input  wire [31:0] reg_wdata,
-    output reg         reg_ack,
+    output wire        reg_ack,
     output reg  [31:0] reg_rdata,
 
     output reg         req,
@@ -25,11 +26,14 @@ module reg_port (
     localparam [2:0] SETTLE_CYCLES = 3'd6;
 
     reg       ack_seen;
+    reg       ack_fresh;
+    reg       ack_held;
     reg [2:0] settle;
 
     // Sample the acknowledge once more
-    // Only rst_reg_n clears this flop, so a core reset that clears the
-    // synchroniser cannot reach reg_ack, the release and the capture apart.
+    // Only rst_reg_n clears this flop. A core reset clears the synchroniser at
+    // any moment, and this stage gives that change a full cycle to settle
+    // before the release, the capture and reg_ack all act on it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_seen <= 1'b0;
@@ -41,24 +45,18 @@ module reg_port (
     wire start = reg_req & !req & !reg_ack & !ack_seen & (settle == 3'd0);
     wire finish = req & reg_req & ack_seen;
     wire abandon = req & !reg_req;
+    wire released = !reg_req & !ack_seen;
 
     // Run the handshake
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             req <= 1'b0;
-            reg_ack <= 1'b0;
             settle <= 3'd0;
         end else begin
             if (start) begin
                 req <= 1'b1;
             end else if (finish | abandon) begin
                 req <= 1'b0;
-            end
-
-            if (finish) begin
-                reg_ack <= 1'b1;
-            end else if (!reg_req & !ack_seen) begin
-                reg_ack <= 1'b0;
             end
 
             if (abandon) begin
@@ -68,6 +66,35 @@ module reg_port (
             end
         end
     end
+
+    // Acknowledge the host
+    // A core reset clears an acknowledge in its first cycle, before a host on
+    // clk_reg can have sampled it. The request is already released then, so
+    // the port repeats the access once the core is back. From the second
+    // cycle on, a flop that only rst_reg_n clears holds the acknowledge up.
+    wire ack_rst_n = rst_n & rst_core_n;
+
+    always @(posedge clk or negedge ack_rst_n) begin
+        if (!ack_rst_n) begin
+            ack_fresh <= 1'b0;
+        end else if (finish) begin
+            ack_fresh <= 1'b1;
+        end else if (released) begin
+            ack_fresh <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_held <= 1'b0;
+        end else if (released) begin
+            ack_held <= 1'b0;
+        end else if (ack_fresh) begin
+            ack_held <= 1'b1;
+        end
+    end
+
+    assign reg_ack = ack_fresh | ack_held;
 
     // Hold the access fields for the core
     always @(posedge clk) begin
