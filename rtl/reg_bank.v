@@ -299,7 +299,7 @@ module reg_bank #(
     // A_REF
     always @(posedge aref_clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_ref <= 16'd0;
+            a_ref <= 16'h1000;
         end else begin
             a_ref <= req_wdata[15:0];
         end
@@ -308,7 +308,7 @@ module reg_bank #(
     // A_MIN
     always @(posedge amin_clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_min <= 16'd0;
+            a_min <= 16'h0040;
         end else begin
             a_min <= req_wdata[15:0];
         end
