@@ -25,7 +25,7 @@ module corr_tx (
     wire full  = (write_ptr[1:0] == read_ptr[1:0]) & (write_ptr[2] != read_ptr[2]);
     wire push  = q_valid & !full;
 
-    // Output stage takes a word when it is empty or being taken. A word that
+    // Load the output stage when it is empty or being taken. A word that
     // finds the queue empty goes straight to the output stage.
     wire out_load = !corr_valid | corr_ready;
     wire pop      = out_load & !empty;

@@ -20,8 +20,8 @@ module divider (
     reg [31:0] divisor;
     reg [13:0] partial;
 
-    // Try the three multiples of the divisor; three times the divisor is
-    // left as two terms so that no adder precedes the subtraction
+    // Try the three multiples of the divisor. Three times the divisor is
+    // left as two terms to keep an adder out of the start cycle.
     wire [33:0] shifted = {remainder, 2'b00};
     wire [34:0] diff1   = {1'b0, shifted} - {3'b000, divisor};
     wire [34:0] diff2   = {1'b0, shifted} - {2'b00, divisor, 1'b0};

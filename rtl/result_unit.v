@@ -1,4 +1,4 @@
-// Result pass: gain, delay and taps per chain
+// Result unit for gains, delays and taps
 
 module result_unit (
     input  wire         clk,
@@ -64,7 +64,7 @@ module result_unit (
     localparam T_HEAD     = 39;
     localparam T_TAPS_OUT = 40;
 
-    // Stall and clock gates
+    // Stop the whole pipeline while the queue refuses a word
     wire result_phase = (phase == 2'd3);
     wire solve_phase  = (phase == 2'd2);
     wire stall        = q_valid & !q_ready;
@@ -88,10 +88,10 @@ module result_unit (
         .gclk    (div_clk)
     );
 
-    // Hand-off and schedule tokens
-    reg  [4:0]      slot_wait;
+    // Accept a chain at most every 32 cycles
+    reg  [4:0]          slot_wait;
     reg  [T_TAPS_OUT:0] token;
-    wire            handoff = lk_valid & lk_ready;
+    wire                handoff = lk_valid & lk_ready;
 
     assign lk_ready = advance & (slot_wait == 5'd0);
 
@@ -108,6 +108,7 @@ module result_unit (
         end
     end
 
+    // Hold the early and late terms for their vectorings
     reg [3:0]  chain;
     reg [17:0] e_i;
     reg [17:0] e_q;
@@ -124,7 +125,7 @@ module result_unit (
         end
     end
 
-    // Shared divider, lent to the solver during the solve phase
+    // Lend the divider to the solver during the solve phase
     wire        quotient_done;
     wire [15:0] quotient;
     wire        quotient_zero;
@@ -154,9 +155,9 @@ module result_unit (
     assign div_done = quotient_done & solve_phase;
     assign div_q    = quotient;
 
-    // Shared CORDIC: three vectorings, then the gain rotation. The vector x
-    // enters straight from the hand-off registers of the solver in the
-    // hand-off cycle, when no other operation of the schedule is due.
+    // Run three vectorings, then the gain rotation. The vector x enters
+    // straight from the solver's hand-off registers in the hand-off cycle,
+    // when no other operation of the schedule is due.
     reg  [15:0] neg_phi;
     reg  [19:0] cordic_x_in;
     reg  [19:0] cordic_y_in;
@@ -188,7 +189,7 @@ module result_unit (
         .z_out  (cordic_z)
     );
 
-    // Magnitudes and phase
+    // Capture magnitudes and phase
     reg [15:0] phi;
     reg [15:0] mag_x_sat;
     reg [15:0] mag_e_sat;
@@ -221,7 +222,7 @@ module result_unit (
         end
     end
 
-    // Weak rule and gain-valid bits
+    // Apply the weak rule
     reg  [15:0] gain_valid;
     reg         chain_weak;
     reg         valid_before;
@@ -231,7 +232,7 @@ module result_unit (
 
     always @(posedge gclk) begin
         if (token[T_WEAK]) begin
-            chain_weak         <= x_below_min | (ab_sum < {4'd0, a_min});
+            chain_weak   <= x_below_min | (ab_sum < {4'd0, a_min});
             valid_before <= gain_valid[chain];
             chain_late   <= chain;
             delta_old    <= delta_all[{chain, 4'd0} +: 16];
@@ -247,7 +248,7 @@ module result_unit (
             gain_valid[chain_late] <= 1'b1;
     end
 
-    // Division flags of both quotients
+    // Collect the flags of both divisions
     reg flag_zero;
     reg flag_overflow;
 
@@ -262,7 +263,7 @@ module result_unit (
         end
     end
 
-    // Discriminator and delay update
+    // Form the discriminator and the delay step
     wire [14:0] half_q   = quotient[15:1];
     wire [17:0] delta_ex = {{2{delta_old[15]}}, delta_old};
 
@@ -275,9 +276,9 @@ module result_unit (
     wire signed [17:0] step_scaled = step_signed >>> loop_shift_cfg;
     wire        [16:0] step_shift  = chain_weak ? 17'd0 : step_scaled[16:0];
 
-    // The clamp of the update is left out: a step of asr(-D - delta, s)
-    // never carries delta past -D, so the sum always fits 16 bits.
-    // The correction -delta_new is formed beside it for the taps.
+    // The update needs no clamp. A step of asr(-D - delta, s) never carries
+    // delta past -D, and the sum always fits 16 bits. The correction
+    // -delta_new for the taps is formed beside it.
     always @(posedge gclk) begin
         if (token[T_DISC]) begin
             disc      <= e_ge_l ? {1'b0, half_q} : 16'd0 - {1'b0, half_q};
@@ -289,7 +290,7 @@ module result_unit (
         end
     end
 
-    // Pending delay set, committed when the pass ends
+    // Hold the new delays until the pass ends
     reg [255:0] pending;
     integer     k;
 
@@ -311,7 +312,7 @@ module result_unit (
             delta_all <= pending;
     end
 
-    // Taps
+    // Form the taps
     wire [15:0] tap0;
     wire [15:0] tap1;
     wire [15:0] tap2;
@@ -333,7 +334,7 @@ module result_unit (
             taps_late <= {tap3, tap2};
     end
 
-    // Gain, or the previous or neutral gain of a chain_weak chain
+    // Choose the new, previous or neutral gain
     reg  [31:0] readback;
     reg  [31:0] gain;
     wire [17:0] gain_i = cordic_x[19:2];
@@ -362,7 +363,7 @@ module result_unit (
         end
     end
 
-    // Result words
+    // Assemble the result words
     wire [7:0]  whole = {{4{correction[16]}}, correction[16:13]};
     wire [4:0]  flags = {1'b0, neutral, flag_overflow, flag_zero, chain_weak};
     wire [63:0] word0 = {phi, mag_x_sat, gain};
@@ -386,7 +387,7 @@ module result_unit (
         endcase
     end
 
-    // Queue head, held while the queue is full
+    // Present the words to the queue one at a time
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n)
             q_valid <= 1'b0;
@@ -404,8 +405,10 @@ module result_unit (
         end
     end
 
-    // Results SRAM: one write as each word reaches the head, one read of
-    // word 0 for a chain_weak chain whose gain is valid
+    // Write each word to the results SRAM as it reaches the head, and read
+    // back word 0 for a weak chain whose gain is valid. The enable pulses on
+    // the free-running clock, so a stall never repeats an access, and the
+    // read data is caught on that clock too.
     wire read_back = token[T_DECIDE] & chain_weak & valid_before;
     wire write_now = load_first | load_next;
     reg  read_wait1;

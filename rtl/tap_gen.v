@@ -10,11 +10,11 @@ module tap_gen (
 );
 
     // With a = u - 2**15, b = u - 2**16 and cc = u + 2**15 every product of
-    // the taps reduces to u*u, u*pab or u*puc plus multiples of 2**15:
+    // the taps reduces to u*u, u*pab or u*puc plus multiples of 2**15.
     //   a*b   = u*u + (2**16 - 3u) * 2**15      u*cc = u*u + u * 2**15
     //   cc*pab = u*pab + pab * 2**15            b*puc = u*puc - puc * 2**16
     //   a*puc  = u*puc - puc * 2**15
-    // Each of the three products is split on u: the first stage forms the
+    // Each of the three products is split on u. The first stage forms the
     // two halves and the second stage adds them with the other terms.
 
     function [15:0] sat16;
@@ -29,7 +29,7 @@ module tap_gen (
         end
     endfunction
 
-    // Stage 1: halves of u*u
+    // Form the halves of u*u
     reg [22:0] square_low;
     reg [21:0] square_high;
     reg [14:0] u_d1;
@@ -42,7 +42,7 @@ module tap_gen (
         ab_offset   <= 18'd65536 - {3'd0, u} - {2'd0, u, 1'b0};
     end
 
-    // Stage 2: pab and puc
+    // Add them up to pab and puc
     // The offset of a*b may be negative, which only disturbs bits above 32.
     wire [35:0] square  = {6'd0, square_high, 8'd0} + {13'd0, square_low};
     wire [35:0] ab_full = square + {3'd0, ab_offset, 15'd0};
@@ -58,7 +58,7 @@ module tap_gen (
         u_d2 <= u_d1;
     end
 
-    // Stage 3: halves of u*pab and u*puc
+    // Form the halves of u*pab and u*puc
     reg [24:0] up_low;
     reg [23:0] up_high;
     reg [23:0] uq_low;
@@ -75,7 +75,7 @@ module tap_gen (
         puc_d3  <= puc;
     end
 
-    // Stage 4: h1 and h2 complete; h2 rounds up because it is negated
+    // Complete h1 and h2, rounding h2 up because it is negated
     wire [35:0] up_sum  = {4'd0, up_high, 8'd0} + {11'd0, up_low};
     wire [35:0] uq_sum  = {5'd0, uq_high, 8'd0} + {12'd0, uq_low};
     wire [35:0] h1_full = up_sum + {4'd0, pab_d3, 15'd0};
@@ -94,7 +94,7 @@ module tap_gen (
         h2_d4 <= sat16(h2_full[35:17]);
     end
 
-    // Stage 5: times 85, the low byte of 21845
+    // Multiply by 85, the low byte of 21845
     reg [24:0] m0_85;
     reg [24:0] m3_85;
     reg [15:0] h1_d5;
@@ -107,7 +107,7 @@ module tap_gen (
         h2_d5 <= h2_d4;
     end
 
-    // Stage 6: times 257 completes 21845; h0 rounds up because it is negated
+    // Multiply by 257 to complete 21845, rounding h0 up because it is negated
     wire [35:0] m0_ext  = {11'd0, m0_85};
     wire [35:0] m3_ext  = {{11{m3_85[24]}}, m3_85};
     wire [35:0] h0_full = 36'd262143 - (m0_ext << 8) - m0_ext;
