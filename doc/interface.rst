@@ -169,7 +169,7 @@ Where requests meet
 case                                    outcome
 ======================================  =====================================================
 sequence access, no swap pending        goes to the set that neither reader uses
-sequence write or SWAP, swap pending    waits until the swap completes, then goes to the new free set
+sequence access or SWAP, swap pending   waits until the swap completes, then goes to the new free set
 SWAP written while ENABLE = 0           completes at once; both readers change set
 ENABLE cleared while a swap is pending  the swap completes at once
 table access during solve or result     waits until the result phase ends

@@ -385,7 +385,7 @@ Software writes the set that neither reader uses, then writes ``SWAP`` = 1 in
 CTRL. SWAP is pending from that write until the correlators' next segment
 boundary. The injector changes set at its next segment boundary, and the
 correlators at theirs, ``LOOP_DELAY`` samples later. While SWAP is pending,
-sequence writes and a second write of ``SWAP`` = 1 wait without an
+sequence reads and writes and a second write of ``SWAP`` = 1 wait without an
 acknowledge. If ``ENABLE`` is 0 when SWAP is written, or is cleared while
 SWAP is pending, the swap completes at once for both readers and clears the
 loaded bits, so no access can wait for a boundary that never comes.
