@@ -235,8 +235,7 @@ module solver #(
     // Decode the issue of this cycle
     wire [3:0] term_n    = (pos <= 6'd8) ? pos[3:0] - 4'd1 : pos[3:0] - 4'd2;
     wire [3:0] sweep_j   = chain + 4'd1 + term_n;
-    wire [4:0] sweep_sum = {1'b0, chain} + 5'd1 + {1'b0, term_n};
-    wire       from_yp   = (sweep == 2'd0) & ~sweep_sum[4];
+    wire       from_yp   = (sweep == 2'd0) & ({1'b0, chain} + {1'b0, term_n} < 5'd15);
     wire [3:0] next_i    = chain + 4'd1;
     wire [3:0] leak_n    = pos[4:1] - 4'd1;
     wire [3:0] leak_j    = chain + 4'd1 + leak_n;
@@ -291,10 +290,10 @@ module solver #(
             end
             ST_PRO: begin
                 if (step == 2'd2) begin
-                    iss_write = (pos != 6'd0);
+                    iss_write = (LAGS == 2) && (pos != 6'd0);
                     iss_saddr = YP_BASE + pos - 6'd1;
                 end else begin
-                    iss_read  = ~pos[4];
+                    iss_read  = (LAGS == 2) && !pos[4];
                     iss_saddr = pro_word;
                     iss_dest  = (step == 2'd0) ? DEST_LOW : DEST_HIGH;
                 end
@@ -841,15 +840,21 @@ module solver #(
                        | (|read_p) | (|write_p) | xe_p[1] | xe_p[2] | sv_en;
 
     // Stage 10: early and late results of a leakage chain
+    wire signed [17:0] fin_e_i = sat18(acc_e_i[39:14]);
+    wire signed [17:0] fin_e_q = sat18(acc_e_q[39:14]);
+    wire signed [17:0] fin_l_i = sat18(acc_l_i[39:14]);
+    wire signed [17:0] fin_l_q = sat18(acc_l_q[39:14]);
+
+    // Park a finished chain only while the output still waits
     always @(posedge gclk) begin
         if (cap_p[10]) begin
             res_chain <= chain_p[10];
             res_x_i   <= xk_i;
             res_x_q   <= xk_q;
-            res_e_i   <= sat18(acc_e_i[39:14]);
-            res_e_q   <= sat18(acc_e_q[39:14]);
-            res_l_i   <= sat18(acc_l_i[39:14]);
-            res_l_q   <= sat18(acc_l_q[39:14]);
+            res_e_i   <= fin_e_i;
+            res_e_q   <= fin_e_q;
+            res_l_i   <= fin_l_i;
+            res_l_q   <= fin_l_q;
         end
     end
 
@@ -858,12 +863,12 @@ module solver #(
             res_valid <= 1'b0;
             lk_valid  <= 1'b0;
         end else begin
-            if (cap_p[10]) begin
+            if (cap_p[10] & lk_valid & ~lk_ready) begin
                 res_valid <= 1'b1;
-            end else if (res_valid & (~lk_valid | lk_ready)) begin
+            end else if (~lk_valid | lk_ready) begin
                 res_valid <= 1'b0;
             end
-            if (res_valid) begin
+            if (res_valid | cap_p[10]) begin
                 lk_valid <= 1'b1;
             end else if (lk_ready) begin
                 lk_valid <= 1'b0;
@@ -880,6 +885,14 @@ module solver #(
             lk_e_q   <= res_e_q;
             lk_l_i   <= res_l_i;
             lk_l_q   <= res_l_q;
+        end else if (cap_p[10] & (~lk_valid | lk_ready)) begin
+            lk_chain <= chain_p[10];
+            lk_x_i   <= xk_i;
+            lk_x_q   <= xk_q;
+            lk_e_i   <= fin_e_i;
+            lk_e_q   <= fin_e_q;
+            lk_l_i   <= fin_l_i;
+            lk_l_q   <= fin_l_q;
         end
     end
 
