@@ -40,7 +40,16 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1",
+                 "+test=reset_core +seed=2",
+                 "+test=reset_reg +seed=3",
+                 "+test=resets_both +seed=4",
+                 "+test=swap +seed=5",
+                 "+test=stall +seed=6",
+                 "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7",
+                 "+test=cases +cases=dr1,fade,extreme_min +seed=8",
+                 "+test=cases +cases=dr2,extreme_max +seed=9",
+                 "+test=cases +cases=leakage,walsh +seed=10"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cpcal_model.py",

@@ -1,0 +1,160 @@
+// Register host and register port checker
+
+  // Host state
+  int unsigned host_timeout;
+  int unsigned host_last_latency;
+  int unsigned host_ack_cyc;
+  int unsigned host_req_cyc;
+  bit          host_jitter;
+  bit          host_abort;
+  bit          host_aborted;
+  bit          host_read_active;
+
+  // Checker state
+  bit          reg_checks_on;
+  bit          mon_req;
+  bit          mon_ack;
+  bit          mon_we;
+  logic [31:0] mon_rdata;
+  bit          mon_reset_seen;
+  int unsigned mon_req_rise;
+
+  // Idle values on the host pins
+  task automatic host_idle();
+    reg_req   = 1'b0;
+    reg_we    = rand32() % 2 == 1;
+    reg_addr  = 12'(rand32());
+    reg_wdata = rand32();
+  endtask
+
+  // One four-phase access, acting like a host clocked on clk_reg. With host_abort set
+  // while it waits, the request is withdrawn and host_aborted tells so.
+  task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int unsigned count;
+    int unsigned extra;
+    rdata = 32'h0;
+    host_aborted = 1'b0;
+    @(negedge clk_reg);
+    if (host_jitter && rand32() % 4 == 0) begin
+      reg_we = we;
+      reg_addr = addr;
+      reg_wdata = we ? wdata : rand32();
+      extra = rand32() % 3;
+      repeat (extra + 1) @(negedge clk_reg);
+    end
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = we ? wdata : rand32();
+    reg_req = 1'b1;
+    host_read_active = !we;
+    host_req_cyc = cyc;
+    model_on_request(we, addr, wdata);
+
+    // wait for the acknowledge
+    count = 0;
+    forever begin
+      @(negedge clk_reg);
+      count = count + 1;
+      if (reg_ack)
+        break;
+      if (host_abort) begin
+        host_aborted = 1'b1;
+        break;
+      end
+      if (count > host_timeout) begin
+        fail($sformatf("no acknowledge within %0d clk_reg cycles for %s of 0x%03h",
+                       host_timeout, we ? "write" : "read", addr));
+        finish_run();
+      end
+    end
+    host_last_latency = count;
+    host_ack_cyc = cyc;
+    if (!host_aborted) begin
+      rdata = reg_rdata;
+      model_on_ack(we, addr, wdata);
+      if (host_jitter) begin
+        extra = rand32() % 3;
+        repeat (extra) @(negedge clk_reg);
+      end
+      @(negedge clk_reg);
+    end
+
+    // release and wait for the acknowledge to fall
+    reg_req = 1'b0;
+    host_read_active = 1'b0;
+    reg_we = rand32() % 2 == 1;
+    reg_addr = 12'(rand32());
+    reg_wdata = rand32();
+    count = 0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+      count = count + 1;
+      if (count > 200) begin
+        fail($sformatf("acknowledge of 0x%03h stays high after the request fell", addr));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %s (0x%03h) gave 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, addr, data, expected, mask));
+  endtask
+
+  // Register accesses of the port itself take about 12 clk_reg cycles
+  task automatic check_fast(input string what);
+    if (host_last_latency > 24)
+      fail($sformatf("%s took %0d clk_reg cycles", what, host_last_latency));
+  endtask
+
+  // Reset assertion is recorded for the checker, which cannot see a short pulse
+  always @(negedge rst_core_n or negedge rst_reg_n)
+    mon_reset_seen = 1'b1;
+
+  // Four-phase rules, sampled shortly after the host drives its pins
+  always @(negedge clk_reg) begin
+    bit resetting;
+    #1.0;
+    if (reg_checks_on) begin
+      resetting = mon_reset_seen || !rst_core_n || !rst_reg_n;
+      if (!rst_reg_n && reg_ack)
+        fail("reg_ack high while rst_reg_n is asserted");
+      if (reg_ack && !mon_ack) begin
+        if (!mon_req)
+          fail("reg_ack rose without a request");
+        else if (reg_cyc - mon_req_rise < 3)
+          fail($sformatf("reg_ack rose %0d clk_reg cycles after the request", reg_cyc - mon_req_rise));
+      end
+      if (!reg_ack && mon_ack && mon_req && !resetting)
+        fail("reg_ack fell while the request was high");
+      if (reg_ack && mon_ack && mon_req && !mon_we && !resetting && reg_rdata !== mon_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high",
+                       mon_rdata, reg_rdata));
+      if (reg_req && !mon_req)
+        mon_req_rise = reg_cyc;
+    end
+    mon_req = reg_req;
+    mon_ack = reg_ack;
+    mon_we = reg_we;
+    mon_rdata = reg_rdata;
+    mon_reset_seen = 1'b0;
+  end
+
+  // No acknowledge may rise while the core is in reset
+  always @(posedge reg_ack)
+    if (reg_checks_on && !rst_core_n)
+      fail("reg_ack rose while rst_core_n is asserted");

@@ -1,0 +1,863 @@
+// Test procedures
+
+  realtime last_ack_rise;
+  realtime last_core_reset;
+
+  always @(posedge reg_ack)
+    last_ack_rise = $realtime;
+
+  // Power-on with both resets, or a random start followed by both resets
+  task automatic power_on(input bit random_start);
+    int count;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 9'h0;
+    host_timeout = 3000;
+    host_jitter = 1'b0;
+    host_abort = 1'b0;
+    host_aborted = 1'b0;
+    host_read_active = 1'b0;
+    reg_checks_on = 1'b0;
+    core_checks_on = 1'b0;
+    core_age = 0;
+    ready_mode = 0;
+    word_check = 1'b1;
+    check_pass_timing = 1'b1;
+    solve_limit = 1'b0;
+    check_dump_slot = 1'b0;
+    ready_low_cyc = 0;
+    solve_max = 0;
+    words_seen = 0;
+    boundary_count = 0;
+    t0 = -1;
+    loop_p = 0;
+    case_passes = 0;
+    last_ack_rise = 0;
+    last_core_reset = 0;
+    prev_valid = 1'b0;
+    prev_ready = 1'b0;
+    mon_req = 1'b0;
+    mon_ack = 1'b0;
+    mon_we = 1'b0;
+    mon_rdata = 32'h0;
+    mon_reset_seen = 1'b0;
+    mon_req_rise = 0;
+    for (int k = 0; k < 16; k++) begin
+      amp_i[k] = 0;
+      amp_q[k] = 0;
+      delay[k] = 0;
+    end
+    for (int i = 0; i < 512; i++) begin
+      chip_hist[i] = 32'h0;
+      seq_known[i] = 1'b0;
+      seq_shadow[i] = 32'h0;
+    end
+    for (int i = 0; i < 768; i++) begin
+      table_known[i] = 1'b0;
+      table_shadow[i] = 32'h0;
+    end
+    for (int i = 0; i < 4; i++)
+      beam_hist[i] = 264'h0;
+    model_core_reset();
+    sum_i = 12'h0;
+    sum_q = 12'h0;
+    beam_in = 264'h0;
+    corr_ready = 1'b0;
+    host_idle();
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+
+    if (random_start) begin
+      // run unreset with random inputs first
+      count = rand_range(20, 300);
+      note($sformatf("random start for %0d core cycles", count));
+      repeat (count) begin
+        @(negedge clk_core);
+        reg_req = rand32() % 2 == 1;
+        reg_we = rand32() % 2 == 1;
+        reg_addr = 12'(rand32());
+        reg_wdata = rand32();
+      end
+      #(0.001 * rand_range(0, 7000));
+    end else begin
+      // Run the clocks a few cycles before asserting the resets: an asynchronous reset
+      // that is low from time 0 gives the simulator no edge, and flops on a gated clock
+      // would then stay unreset.
+      #100.0;
+    end
+
+    // assert both resets
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    last_core_reset = $realtime;
+    host_idle();
+    #60.0;
+    core_checks_on = 1'b1;
+    reg_checks_on = 1'b1;
+    #(random_start ? 100.0 : 240.0);
+    #(0.001 * rand_range(0, 3000));
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    note("resets released");
+    repeat (4) @(negedge clk_reg);
+  endtask
+
+  // Revision and LAGS
+  task automatic read_version();
+    logic [31:0] data;
+    reg_read(ADDR_VERSION, data);
+    check_fast("VERSION read");
+    lags = int'(data[11:8]);
+    note($sformatf("VERSION 0x%08h: revision %0d, LAGS %0d", data, data[7:0], lags));
+    if (data[7:0] != 8'd1 || data[31:12] != 0)
+      fail($sformatf("VERSION reads 0x%08h, expected revision 1 and bits 31:12 zero", data));
+    if (lags != 2 && lags != 3) begin
+      fail($sformatf("VERSION gives LAGS %0d", lags));
+      finish_run();
+    end
+  endtask
+
+  // Case files
+  task automatic read_hex(input string path, input int count, output bit ok);
+    int fd;
+    fd = $fopen(path, "r");
+    ok = fd != 0;
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    bit    ok;
+    bit    all_ok;
+    folder = $sformatf("tests/cases/%s_l%0d/", name, lags);
+    case_name = name;
+    all_ok = 1'b1;
+    for (int i = 0; i < 64; i++)
+      setup_mem[i] = 32'h0;
+    for (int i = 0; i < MAX_PASS * 64; i++)
+      words_mem[i] = 32'h0;
+    read_hex({folder, "setup.hex"}, 64, ok);
+    all_ok &= ok;
+    read_hex({folder, "seq.hex"}, 256, ok);
+    all_ok &= ok;
+    read_hex({folder, "tables.hex"}, 768, ok);
+    all_ok &= ok;
+    read_hex({folder, "words.hex"}, 0, ok);
+    all_ok &= ok;
+    read_hex({folder, "avg.hex"}, 128, ok);
+    all_ok &= ok;
+    read_hex({folder, "result.hex"}, 128, ok);
+    all_ok &= ok;
+    if (!all_ok)
+      finish_run();
+    $readmemh({folder, "setup.hex"}, setup_mem);
+    $readmemh({folder, "seq.hex"}, seq_mem);
+    $readmemh({folder, "tables.hex"}, table_mem);
+    $readmemh({folder, "words.hex"}, words_mem);
+    $readmemh({folder, "avg.hex"}, avg_mem);
+    $readmemh({folder, "result.hex"}, result_mem);
+
+    if (int'(setup_mem[0]) != lags)
+      fail($sformatf("case %s is made for LAGS %0d", name, setup_mem[0]));
+    case_ctrl = setup_mem[1];
+    case_aref = setup_mem[2][15:0];
+    case_amin = setup_mem[3][15:0];
+    case_passes = int'(setup_mem[4]);
+    loop_p = int'(setup_mem[5]);
+    case_flags = int'(setup_mem[6]);
+    if (case_passes > MAX_PASS || case_passes < 1) begin
+      fail($sformatf("case %s lists %0d passes", name, case_passes));
+      finish_run();
+    end
+    for (int k = 0; k < 16; k++) begin
+      amp_i[k] = int'($signed(setup_mem[16 + k][15:0]));
+      amp_q[k] = int'($signed(setup_mem[16 + k][31:16]));
+      delay[k] = int'($signed(setup_mem[32 + k]));
+      if (loop_p + delay[k] < 0 || loop_p + delay[k] > 500)
+        fail($sformatf("case %s: loop delay of chain %0d out of range", name, k));
+    end
+    note($sformatf("case %s: CTRL 0x%08h, A_REF %0d, A_MIN %0d, %0d passes, loop %0d",
+                   folder, case_ctrl, case_aref, case_amin, case_passes, loop_p));
+  endtask
+
+  // Start procedure; only words that differ from what the memories hold are written again
+  task automatic start_case(input bit full);
+    int index;
+    int count;
+    count = 0;
+    for (int i = 0; i < 256; i++) begin
+      index = (1 - cor_set) * 256 + i;
+      if (full || !seq_known[index] || seq_shadow[index] !== seq_mem[i]) begin
+        reg_write(12'(i), seq_mem[i]);
+        count++;
+      end
+    end
+    note($sformatf("%0d sequence words written", count));
+    reg_write(ADDR_CTRL, 32'h4);
+    check_fast("CTRL write with SWAP while ENABLE is 0");
+    count = 0;
+    for (int i = 0; i < 768; i++) begin
+      if (full || !table_known[i] || table_shadow[i] !== table_mem[i]) begin
+        reg_write(12'(256 + i), table_mem[i]);
+        count++;
+      end
+    end
+    note($sformatf("%0d table words written", count));
+    reg_write(ADDR_AREF, {16'h0, case_aref});
+    reg_write(ADDR_AMIN, {16'h0, case_amin});
+    reg_write(ADDR_CTRL, case_ctrl);
+    note($sformatf("case %s started", case_name));
+  endtask
+
+  task automatic wait_passes(input int count);
+    int unsigned deadline;
+    deadline = cyc + SEGMENT * (count - pass_count + 3) + 4000;
+    while (pass_count < count) begin
+      @(negedge clk_reg);
+      if (cyc > deadline) begin
+        fail($sformatf("only %0d of %0d passes arrived", pass_count, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_word(input int position);
+    int unsigned deadline;
+    deadline = cyc + 3 * SEGMENT;
+    while (word_pos < position) begin
+      @(negedge clk_core);
+      if (cyc > deadline) begin
+        fail($sformatf("correction word %0d of pass %0d did not arrive", position, pass_count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic stop_engine();
+    reg_write(ADDR_CTRL, ctrl_model & ~32'h7);
+  endtask
+
+  // Average and results memories against the case
+  task automatic check_memories();
+    logic [31:0] data;
+    int          used;
+    int          mismatches;
+    if ((case_flags & 1) == 0)
+      return;
+    used = 2 * (16 * lags + 16);
+    mismatches = 0;
+    for (int a = 0; a < 256; a++) begin
+      reg_read(12'(32'h400 + a), data);
+      if (a < 128) begin
+        if (a < used && data !== avg_mem[a]) begin
+          fail($sformatf("average read 0x%03h gave 0x%08h, expected 0x%08h", 32'h400 + a, data, avg_mem[a]));
+          mismatches++;
+        end
+      end else if (data !== result_mem[a - 128]) begin
+        fail($sformatf("results read 0x%03h gave 0x%08h, expected 0x%08h", 32'h400 + a, data, result_mem[a - 128]));
+        mismatches++;
+      end
+    end
+    note($sformatf("average and results memories read, %0d mismatches", mismatches));
+  endtask
+
+  // STATUS against the model
+  task automatic check_status(input int dropped, input int phase);
+    logic [31:0] expected;
+    expected = status_model();
+    expected[15:8] = 8'(dropped > 255 ? 255 : dropped);
+    expected[5:4] = 2'(phase);
+    reg_expect(ADDR_STATUS, expected, 32'hFFFF_FFFF, "STATUS");
+  endtask
+
+  task automatic finish_case();
+    int dropped;
+    wait_passes(case_passes);
+    stop_engine();
+    dropped = dumps - (pass_count - pass_base);
+    if (dropped != 0)
+      fail($sformatf("%0d dumps but %0d passes", dumps, pass_count - pass_base));
+    check_memories();
+    check_status(0, 0);
+    note($sformatf("case %s: %0d passes checked, %0d weak results", case_name, pass_count, weak_seen));
+  endtask
+
+  task automatic pulse_core_reset();
+    rst_core_n = 1'b0;
+    last_core_reset = $realtime;
+    model_core_reset();
+    note("core reset asserted");
+    #160.0;
+    rst_core_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic pulse_both_resets();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    host_abort = 1'b1;
+    last_core_reset = $realtime;
+    model_core_reset();
+    note("both resets asserted");
+    #160.0;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    host_abort = 1'b0;
+    note("both resets released");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // workload: a sustained run of the case, memories and FIGURE
+  task automatic test_workload();
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+    check_dump_slot = 1'b1;
+    solve_limit = 1'b1;
+    start_case(1'b1);
+    finish_case();
+    if (solve_max == 0)
+      fail("no pass was timed");
+    $display("FIGURE solve_cycles %0d", solve_max);
+  endtask
+
+  // cases: several cases in one run, with a core reset between them
+  task automatic test_cases();
+    string names [$];
+    string part;
+    part = "";
+    for (int i = 0; i < case_list.len(); i++) begin
+      if (case_list.getc(i) == ",") begin
+        names.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(case_list.getc(i))};
+      end
+    end
+    if (part.len() > 0)
+      names.push_back(part);
+    if (names.size() == 0) begin
+      fail("no cases given with +cases=");
+      return;
+    end
+
+    power_on(1'b0);
+    read_version();
+    for (int n = 0; n < names.size(); n++) begin
+      load_case(names[n]);
+      check_dump_slot = 1'b1;
+      if (n > 0) begin
+        repeat (rand_range(1, 20)) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9000));
+        pulse_core_reset();
+        repeat (rand_range(0, 4)) @(negedge clk_reg);
+        check_status(0, 0);
+        reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the core reset");
+        reg_expect(ADDR_AREF, AREF_RESET, 32'hFFFF_FFFF, "A_REF after the core reset");
+        reg_expect(ADDR_AMIN, AMIN_RESET, 32'hFFFF_FFFF, "A_MIN after the core reset");
+      end
+      start_case(n == 0);
+      finish_case();
+    end
+  endtask
+
+  // reset_core: core reset in mid-traffic, three times
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] old_ctrl;
+    logic [31:0] expected;
+    realtime     reset_time;
+    int          offset;
+    int          pass;
+    bit          reset_released;
+
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+    start_case(1'b1);
+    wait_passes(1);
+
+    // read held through a core reset during correction words
+    wait_word(16);
+    old_ctrl = ctrl_read_model();
+    offset = rand_range(0, 14);
+    note($sformatf("core reset %0d clk_reg cycles into a CTRL read", offset));
+    fork
+      reg_read(ADDR_CTRL, data);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9000));
+        reset_time = $realtime;
+        pulse_core_reset();
+      end
+    join
+    expected = last_ack_rise < reset_time ? old_ctrl : CTRL_RESET;
+    if (data !== expected)
+      fail($sformatf("CTRL read across the core reset gave 0x%08h, expected 0x%08h", data, expected));
+    check_status(0, 0);
+    start_case(1'b0);
+    wait_passes(2);
+
+    // write dropped during a core reset, then an access in the first cycle after it
+    wait_word(30);
+    offset = rand_range(0, 10);
+    note($sformatf("core reset %0d clk_reg cycles into a CTRL write", offset));
+    reset_released = 1'b0;
+    fork
+      begin
+        reg_write(ADDR_CTRL, case_ctrl ^ 32'h0000_0300);
+        wait (reset_released);
+        reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL in the first cycle after the core reset");
+        check_fast("access right after the core reset");
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9000));
+        rst_core_n = 1'b0;
+        last_core_reset = $realtime;
+        model_core_reset();
+        note("core reset asserted");
+        repeat (3) @(negedge clk_reg);
+        if (reg_req)
+          host_abort = 1'b1;
+        #(160.0 - ($realtime - last_core_reset));
+        rst_core_n = 1'b1;
+        reset_released = 1'b1;
+        host_abort = 1'b0;
+        note("core reset released");
+      end
+    join
+    check_status(0, 0);
+    start_case(1'b0);
+    wait_passes(2);
+
+    // results read held through a core reset
+    wait_word(24);
+    pass = pass_count;
+    offset = rand_range(0, 8);
+    note($sformatf("core reset %0d clk_reg cycles into a results read", offset));
+    fork
+      reg_read(12'h480, data);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9000));
+        pulse_core_reset();
+      end
+    join
+    if (pass < case_passes && data !== words_mem[pass * 64])
+      fail($sformatf("results word 0 read across the core reset gave 0x%08h, expected 0x%08h",
+                     data, words_mem[pass * 64]));
+    start_case(1'b0);
+    check_dump_slot = 1'b1;
+    wait_passes(3);
+    stop_engine();
+    check_status(dumps - (pass_count - pass_base), 0);
+  endtask
+
+  // One rst_reg_n pulse, offset clk_reg cycles into an access
+  task automatic reg_reset_during(input bit we, input int offset);
+    int          address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit          acked;
+    address = rand_range(0, 255);
+    if (!seq_known[(1 - cor_set) * 256 + address])
+      reg_write(12'(address), rand32());
+    old_value = seq_shadow[(1 - cor_set) * 256 + address];
+    new_value = ~old_value;
+    acked = 1'b0;
+    fork
+      begin
+        reg_access(we, 12'(address), new_value, data);
+        acked = !host_aborted;
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_reg);
+        #(0.001 * rand_range(500, 9000));
+        rst_reg_n = 1'b0;
+        reg_req = 1'b0;
+        host_abort = 1'b1;
+        #160.0;
+        rst_reg_n = 1'b1;
+        host_abort = 1'b0;
+      end
+    join
+
+    // nothing may acknowledge while idle
+    repeat (30) @(negedge clk_reg);
+    if (we) begin
+      reg_read(12'(address), data);
+      if (data !== new_value && (acked || data !== old_value))
+        fail($sformatf("sequence word %0d reads 0x%08h after a write cut by rst_reg_n (old 0x%08h, new 0x%08h)",
+                       address, data, old_value, new_value));
+      reg_write(12'(address), new_value);
+      reg_expect(12'(address), new_value, 32'hFFFF_FFFF, "sequence word after a repeated write");
+    end else begin
+      if (acked && data !== old_value)
+        fail($sformatf("sequence word %0d read 0x%08h before rst_reg_n, expected 0x%08h", address, data, old_value));
+      reg_write(12'(address), new_value);
+      reg_expect(12'(address), new_value, 32'hFFFF_FFFF, "sequence word after a read cut by rst_reg_n");
+    end
+    reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL after rst_reg_n");
+  endtask
+
+  // Register map after reset
+  task automatic check_register_map();
+    logic [31:0] data;
+    reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after reset");
+    check_fast("CTRL read");
+    check_status(0, 0);
+    reg_expect(ADDR_AREF, AREF_RESET, 32'hFFFF_FFFF, "A_REF after reset");
+    reg_expect(ADDR_AMIN, AMIN_RESET, 32'hFFFF_FFFF, "A_MIN after reset");
+    for (int a = 32'h810; a <= 32'h823; a++)
+      reg_expect(12'(a), 32'h0, 32'hFFFF_FFFF, "reserved location");
+    reg_write(12'h810, 32'hFFFF_FFFF);
+    reg_expect(12'h810, 32'h0, 32'hFFFF_FFFF, "reserved location after a write");
+    reg_write(12'h805, 32'hFFFF_FFFF);
+    check_fast("unmapped write");
+    reg_expect(12'h805, 32'h0, 32'hFFFF_FFFF, "unmapped location 0x805");
+    reg_expect(12'h500, 32'h0, 32'hFFFF_FFFF, "unmapped location 0x500");
+    reg_expect(12'h7FF, 32'h0, 32'hFFFF_FFFF, "unmapped location 0x7FF");
+    reg_expect(12'h80F, 32'h0, 32'hFFFF_FFFF, "unmapped location 0x80F");
+    reg_expect(12'h824, 32'h0, 32'hFFFF_FFFF, "unmapped location 0x824");
+    reg_expect(12'hFFF, 32'h0, 32'hFFFF_FFFF, "unmapped location 0xFFF");
+    reg_expect(12'hC04, 32'h0, 32'hFFFF_FFFF, "unmapped location 0xC04");
+    reg_read(ADDR_VERSION, data);
+    reg_write(ADDR_VERSION, ~data);
+    reg_expect(ADDR_VERSION, data, 32'hFFFF_FFFF, "VERSION after a write");
+    reg_write(ADDR_AREF, 32'hFFFF_FFFF);
+    reg_expect(ADDR_AREF, 32'h0000_FFFF, 32'hFFFF_FFFF, "A_REF");
+    reg_write(ADDR_AREF, 32'h1234_5678);
+    reg_expect(ADDR_AREF, 32'h0000_5678, 32'hFFFF_FFFF, "A_REF");
+    reg_write(ADDR_AMIN, 32'hA5A5_C3C3);
+    reg_expect(ADDR_AMIN, 32'h0000_C3C3, 32'hFFFF_FFFF, "A_MIN");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_status(0, 0);
+    reg_write(ADDR_CTRL, 32'hFF00_00CA);
+    reg_expect(ADDR_CTRL, 32'h0000_0002, 32'hFFFF_FFFF, "CTRL with reserved bits written");
+    reg_write(ADDR_CTRL, 32'h00AB_5A30);
+    reg_expect(ADDR_CTRL, 32'h00AB_5A30, 32'hFFFF_FFFF, "CTRL fields");
+    reg_write(ADDR_CTRL, CTRL_RESET);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(12'(12'h100 + i * 193), 32'hDEAD_0000 | 32'(i * 4099));
+      reg_expect(12'(12'h100 + i * 193), 32'hDEAD_0000 | 32'(i * 4099), 32'hFFFF_FFFF, "table word");
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_write(12'(i * 67), 32'h5EC0_0000 | 32'(i * 8191));
+      reg_expect(12'(i * 67), 32'h5EC0_0000 | 32'(i * 8191), 32'hFFFF_FFFF, "sequence word");
+    end
+  endtask
+
+  // reset_reg: rst_reg_n swept over every cycle of a read and of a write
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    int          length;
+    int unsigned start;
+
+    power_on(1'b0);
+    read_version();
+    check_register_map();
+    load_case(case_base);
+    start_case(1'b1);
+    for (int i = 0; i < 8; i++) begin
+      int index;
+      index = rand_range(0, 767);
+      reg_expect(12'(256 + index), table_mem[index], 32'hFFFF_FFFF, "table word after the load");
+    end
+    wait_passes(1);
+
+    // length of one access, request to acknowledge low
+    start = reg_cyc;
+    reg_read(ADDR_CTRL, data);
+    length = int'(reg_cyc - start) + 1;
+    note($sformatf("a register access spans %0d clk_reg cycles", length));
+    for (int offset = 0; offset <= length; offset++)
+      reg_reset_during(1'b0, offset);
+    note("rst_reg_n swept over a read");
+    for (int offset = 0; offset <= length; offset++)
+      reg_reset_during(1'b1, offset);
+    note("rst_reg_n swept over a write");
+
+    // stop at the end of a pass
+    wait_passes(pass_count + 1);
+    stop_engine();
+    check_status(dumps - (pass_count - pass_base), 0);
+    if (pass_count < 3)
+      fail("fewer than three passes ran during the rst_reg_n sweep");
+    note($sformatf("%0d passes during the sweep", pass_count));
+  endtask
+
+  // resets_both: both resets from a random state, then again in mid-traffic
+  task automatic test_resets_both();
+    logic [31:0] data;
+    power_on(1'b1);
+    read_version();
+    check_status(0, 0);
+    reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after both resets");
+    load_case(case_base);
+    check_dump_slot = 1'b1;
+    start_case(1'b1);
+    wait_passes(1);
+
+    wait_word(rand_range(1, 60));
+    fork
+      reg_read(12'(rand_range(0, 255)), data);
+      begin
+        @(posedge reg_req);
+        repeat (rand_range(0, 12)) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9000));
+        pulse_both_resets();
+      end
+    join
+    repeat (4) @(negedge clk_reg);
+    reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after both resets");
+    check_status(0, 0);
+    start_case(1'b0);
+    wait_passes(1);
+    stop_engine();
+    check_status(0, 0);
+  endtask
+
+  // Wait until a SWAP write lands well inside an injector segment, leaving room for
+  // the writes after it. This must follow the words of a pass closely, because a pass
+  // that has started but not yet sent a word would then see HOLD.
+  task automatic wait_swap_window(input int room);
+    int position;
+    int unsigned deadline;
+    deadline = cyc + 300;
+    forever begin
+      position = (int'(cyc) - t0) % SEGMENT;
+      if (inj_state == INJ_RUN && position > loop_delay + 64 && position < SEGMENT - room)
+        break;
+      if (cyc > deadline) begin
+        fail($sformatf("no place for the SWAP write (injector at %0d of the segment)", position));
+        finish_run();
+      end
+      @(negedge clk_reg);
+    end
+  endtask
+
+  // swap: set swap under traffic with HOLD and a table rewrite
+  task automatic test_swap();
+    logic [31:0] data;
+    int          rotation;
+    int          stage_at_request;
+    int unsigned request_cyc;
+    int unsigned resume_after;
+    int          pass;
+
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+
+    // start, and write the set rotated by whole chips into the free set; it gives
+    // the same dumps and the same tables
+    rotation = rand_range(1, 255);
+    for (int i = 0; i < 256; i++)
+      reg_write(12'(i), seq_mem[i]);
+    reg_write(ADDR_CTRL, 32'h4);
+    for (int i = 0; i < 768; i++)
+      reg_write(12'(256 + i), table_mem[i]);
+    reg_write(ADDR_AREF, {16'h0, case_aref});
+    reg_write(ADDR_AMIN, {16'h0, case_amin});
+    note($sformatf("writing the set rotated by %0d chips into the free set", rotation));
+    for (int i = 0; i < 256; i++)
+      reg_write(12'(i), seq_mem[(i + rotation) % 256]);
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_passes(1);
+
+    // SWAP during the words of pass 1
+    wait_word(8);
+    wait_swap_window(160);
+    pass = pass_count;
+    note("SWAP under traffic");
+    reg_write(ADDR_CTRL, case_ctrl | 32'h4);
+    reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK) | 32'h6, 32'hFFFF_FFFF, "CTRL with SWAP pending");
+    reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00CF, "STATUS with SWAP pending");
+    if (swap_stage == 0)
+      fail("the swap ended before the test could check the pending state");
+
+    // sequence writes wait for the swap
+    for (int i = 0; i < 8; i++) begin
+      fork
+        reg_write(12'(rand_range(0, 255)), rand32());
+        begin
+          @(posedge reg_req);
+          stage_at_request = swap_stage;
+          request_cyc = cyc;
+        end
+      join
+      if (i == 0) begin
+        if (stage_at_request == 0)
+          fail("the first sequence write after SWAP was issued after the swap had completed");
+        else
+          note($sformatf("sequence write waited %0d core cycles for the swap", host_ack_cyc - request_cyc));
+      end
+    end
+    reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK) | 32'h2, 32'hFFFF_FFFF, "CTRL after the swap");
+    reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00CF, "STATUS after the swap");
+    for (int i = 0; i < 4; i++) begin
+      int address;
+      address = rand_range(0, 255);
+      if (seq_known[(1 - cor_set) * 256 + address])
+        reg_expect(12'(address), seq_shadow[(1 - cor_set) * 256 + address], 32'hFFFF_FFFF, "free set word");
+    end
+
+    // table rewrite under HOLD
+    wait_passes(pass + 1);
+    for (int i = 0; i < 48; i++) begin
+      int index;
+      index = rand_range(0, 767);
+      reg_write(12'(256 + index), table_mem[index]);
+      check_fast("table write under HOLD");
+    end
+    for (int i = 0; i < 8; i++) begin
+      int index;
+      index = rand_range(0, 767);
+      reg_expect(12'(256 + index), table_mem[index], 32'hFFFF_FFFF, "table word under HOLD");
+    end
+
+    // HOLD cleared, words resume
+    if (pass_count != pass + 1)
+      fail($sformatf("%0d passes ran while HOLD was set", pass_count - pass - 1));
+    reg_write(ADDR_CTRL, case_ctrl);
+    resume_after = swap_cor_cyc + 2 * SEGMENT;
+    wait_passes(pass_count + 1);
+    if (pass_dump_cyc < resume_after)
+      fail($sformatf("first pass after the swap used the dump at %0d, before the set's first full segment at %0d",
+                     pass_dump_cyc, resume_after));
+    wait_passes(pass_count + 1);
+
+    // ENABLE cleared while a swap is pending completes it at once
+    wait_swap_window(300);
+    reg_write(ADDR_CTRL, case_ctrl | 32'h4);
+    if (swap_stage == 0)
+      fail("the second swap ended before ENABLE was cleared");
+    reg_write(ADDR_CTRL, case_ctrl & ~32'h7);
+    check_status(0, 0);
+    reg_write(12'h011, 32'h0BAD_F00D);
+    check_fast("sequence write after the swap completed at once");
+    reg_expect(12'h011, 32'h0BAD_F00D, 32'hFFFF_FFFF, "free set word");
+
+    // SWAP while ENABLE is 0
+    reg_write(ADDR_CTRL, (case_ctrl & ~32'h7) | 32'h4);
+    check_fast("SWAP while ENABLE is 0");
+    reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK & ~32'h7) | 32'h2, 32'hFFFF_FFFF, "CTRL after SWAP with ENABLE 0");
+    check_status(0, 0);
+  endtask
+
+  // stall: corr_ready low for several segments while the port reads every range
+  task automatic test_stall();
+    logic [31:0] data;
+    int unsigned stall_boundaries;
+    int unsigned bound;
+    int unsigned release_cyc;
+    int          pass;
+    int          address;
+    int          index;
+    int          dropped;
+    bit          released;
+
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+    start_case(1'b1);
+    wait_passes(1);
+
+    // stall in the middle of pass 1
+    wait_word(rand_range(4, 20));
+    ready_mode = 1;
+    pass = pass_count;
+    stall_boundaries = boundary_count;
+    note($sformatf("corr_ready low at word %0d of pass %0d", word_pos, pass));
+    bound = int'((SEGMENT + loop_delay + 100) * period_ns / 20.0) + 8;
+    host_jitter = 1'b1;
+    host_timeout = bound;
+
+    repeat (20) @(negedge clk_core);
+    reg_read(ADDR_STATUS, data);
+    if (data[5:4] != 2'd3)
+      fail($sformatf("STATUS.PHASE is %0d while the result pass waits, expected 3", data[5:4]));
+    reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL during the stall");
+    reg_write(ADDR_CTRL, case_ctrl);
+
+    // average memory: the dump averages do not change in a static loop
+    for (int i = 0; i < 16; i++) begin
+      address = rand_range(0, 2 * 16 * lags - 1);
+      reg_expect(12'(12'h400 + address), avg_mem[address], 32'hFFFF_FFFF, "average word during the stall");
+    end
+
+    // results memory holds this pass or the last one
+    for (int i = 0; i < 16; i++) begin
+      index = rand_range(0, 63);
+      reg_read(12'(12'h480 + 2 * index), data);
+      if (pass < case_passes && data !== words_mem[pass * 64 + index] && data !== words_mem[(pass - 1) * 64 + index])
+        fail($sformatf("results word %0d reads 0x%08h during the stall, expected 0x%08h or 0x%08h", index, data,
+                       words_mem[pass * 64 + index], words_mem[(pass - 1) * 64 + index]));
+      if ((index & 3) == 3)
+        reg_expect(12'(12'h481 + 2 * index), 32'h0, 32'hFFFF_FFFF, "results word 3, bits 63:32");
+    end
+
+    // the free sequence set
+    for (int i = 0; i < 6; i++) begin
+      address = rand_range(0, 255);
+      reg_write(12'(address), rand32());
+      reg_expect(12'(address), seq_shadow[(1 - cor_set) * 256 + address], 32'hFFFF_FFFF, "free set word");
+    end
+    reg_read(ADDR_STATUS, data);
+    if (int'(data[15:8]) > dumps - (pass_count - pass_base))
+      fail($sformatf("STATUS.DROPPED is %0d during the stall, at most %0d dumps were dropped", data[15:8],
+                     dumps - (pass_count - pass_base)));
+
+    // hold the stall for three boundaries, then release 200 cycles after one
+    while (boundary_count < stall_boundaries + 3 || cyc < last_dump_cyc + 200)
+      @(negedge clk_core);
+    released = 1'b0;
+    release_cyc = 0;
+    note($sformatf("table read with corr_ready low, %0d dumps so far", dumps));
+    host_timeout = 2 * bound;
+    fork
+      begin
+        reg_read(12'(12'h100 + rand_range(0, 767)), data);
+        if (!released)
+          note("table read completed during the stall");
+        else if (host_ack_cyc - release_cyc > SEGMENT + loop_delay + 100)
+          fail($sformatf("table read completed %0d cycles after corr_ready returned", host_ack_cyc - release_cyc));
+      end
+      begin
+        repeat (200) @(negedge clk_core);
+        if (pass_count != pass)
+          fail("a pass completed while corr_ready was low");
+        ready_mode = 0;
+        released = 1'b1;
+        release_cyc = cyc;
+        note("corr_ready high again");
+      end
+    join
+    host_timeout = bound;
+
+    // words resume, then a pass with random ready
+    wait_passes(pass + 2);
+    ready_mode = 2;
+    wait_passes(pass + 3);
+    ready_mode = 0;
+    stop_engine();
+    dropped = dumps - (pass_count - pass_base);
+    note($sformatf("%0d dumps, %0d passes, %0d dropped", dumps, pass_count - pass_base, dropped));
+    if (dropped < 2)
+      fail("the stall dropped fewer than two dumps");
+    check_status(dropped, 0);
+    reg_write(ADDR_STATUS, 32'h0);
+    check_status(0, 0);
+    host_jitter = 1'b0;
+  endtask
