@@ -1,0 +1,16 @@
+# cpcal global placement
+
+source flow/config.tcl
+set_thread_count $threads
+open_stage pdn
+read_sdc $sdc
+source $rc_file
+set_routing_layers -signal $signal_layers
+set_dont_use $barred_cells
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage gpl
