@@ -52,7 +52,8 @@ module divider (
 
     wire unused_bits = ^{diff1[33:32], diff2[33:32], diff3[33:32]};
 
-    // Count the steps and deliver the result
+    // Count the steps and deliver the result. A new division may start in
+    // the cycle of the last step, which still completes.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy         <= 1'b0;
@@ -64,26 +65,25 @@ module divider (
             zero         <= 1'b0;
             overflow     <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done <= busy & (count == 3'd7);
+            if (busy && count == 3'd0) begin
+                zero_run     <= den_zero;
+                overflow_run <= !den_zero & num_ge;
+            end
+            if (busy && count == 3'd7) begin
+                zero     <= zero_run;
+                overflow <= overflow_run;
+                if (zero_run || overflow_run)
+                    quotient <= 16'hFFFF;
+                else
+                    quotient <= {partial, digit};
+            end
             if (start) begin
                 busy  <= 1'b1;
                 count <= 3'd0;
             end else if (busy) begin
+                busy  <= (count != 3'd7);
                 count <= count + 3'd1;
-                if (count == 3'd0) begin
-                    zero_run     <= den_zero;
-                    overflow_run <= !den_zero & num_ge;
-                end
-                if (count == 3'd7) begin
-                    busy     <= 1'b0;
-                    done     <= 1'b1;
-                    zero     <= zero_run;
-                    overflow <= overflow_run;
-                    if (zero_run || overflow_run)
-                        quotient <= 16'hFFFF;
-                    else
-                        quotient <= {partial, digit};
-                end
             end
         end
     end

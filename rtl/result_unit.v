@@ -51,18 +51,19 @@ module result_unit (
     localparam [4:0] SLOT_WAIT = 5'd31;
     localparam T_VEC_E    = 0;
     localparam T_VEC_L    = 1;
-    localparam T_MAG_X    = 14;
-    localparam T_MAG_E    = 15;
-    localparam T_MAG_L    = 16;
-    localparam T_WEAK     = 17;
-    localparam T_DECIDE   = 18;
-    localparam T_GAIN     = 23;
-    localparam T_DISC     = 32;
-    localparam T_STEP     = 33;
-    localparam T_TAPS     = 34;
-    localparam T_ROTATED  = 38;
-    localparam T_HEAD     = 39;
-    localparam T_TAPS_OUT = 40;
+    localparam T_MAG_X    = 13;
+    localparam T_MAG_E    = 14;
+    localparam T_MAG_L    = 15;
+    localparam T_WEAK     = 16;
+    localparam T_DECIDE   = 17;
+    localparam T_DIV_D    = 21;
+    localparam T_GAIN     = 22;
+    localparam T_DISC     = 30;
+    localparam T_STEP     = 31;
+    localparam T_TAPS     = 32;
+    localparam T_ROTATED  = 36;
+    localparam T_HEAD     = 37;
+    localparam T_TAPS_OUT = 38;
 
     // Stop the whole pipeline while the queue refuses a word
     wire result_phase = (phase == 2'd3);
@@ -125,7 +126,8 @@ module result_unit (
         end
     end
 
-    // Lend the divider to the solver during the solve phase
+    // Lend the divider to the solver during the solve phase. The second
+    // division starts in the last step of the first.
     wire        quotient_done;
     wire [15:0] quotient;
     wire        quotient_zero;
@@ -136,7 +138,7 @@ module result_unit (
     reg  [19:0] ab_sum;
     reg  [18:0] ab_diff;
 
-    wire        own_start = token[T_MAG_X] | token[T_GAIN];
+    wire        own_start = token[T_MAG_X] | token[T_DIV_D];
     wire [31:0] own_num   = token[T_MAG_X] ? {16'd0, a_ref} : {13'd0, ab_diff};
     wire [31:0] own_den   = token[T_MAG_X] ? {12'd0, cordic_x} : {12'd0, ab_sum};
 
