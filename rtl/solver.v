@@ -376,7 +376,7 @@ module solver #(
                         running    <= 1'b1;
                         state      <= ST_DIAG;
                         sweep      <= 2'd0;
-                        sweep_last <= sweeps_cfg;
+                        sweep_last <= (sweeps_cfg == 2'd0) ? 2'd0 : sweeps_cfg - 2'd1;
                         chain      <= 4'd0;
                         pos        <= 6'd0;
                         step       <= 2'd0;
@@ -834,6 +834,9 @@ module solver #(
             sv_addr <= saddr_p3;
         end
     end
+
+    // Fraction bits that the shifts drop
+    wire unused_bits = ^{px_i[13:0], px_q[13:0], sum_i[15:0], sum_q[15:0], pair_i[14:0], pair_q[14:0]};
 
     // Busy while any access of the solver may still reach the macro
     assign sv_avg_busy = (running & (state != ST_DRAIN) & ~((state == ST_LEAK) & (pos == 6'd0) & ~can_start))
