@@ -55,11 +55,13 @@ set pin_sides {
     south {reg_* clk_reg rst_reg_n scan_* test_mode}
 }
 
-# Registers held in regions: the edge bands and the register port by its pins
+# Registers held in regions: the edge bands, the memories' read registers and
+# the register port by its pins
 set west_band_cells {u_beam.beam_west_q* u_sample.west_*}
 set east_band_cells {u_beam.beam_east_q*}
 set register_port_cells {u_port.* u_rst_reg.* u_rst_core_reg.* u_cdc.u_ack_sync.*}
 set port_depth 150.0
+set read_depth 50.0
 
 # Cells that repairs must not use
 set barred_cells {

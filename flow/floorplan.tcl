@@ -191,8 +191,9 @@ foreach {unit orient side} $macro_plan {
     }
 }
 
-# Hold register groups in regions: the beam stages in the edge bands, and the
-# clk_reg side of the register port by its pins on the south edge
+# Hold register groups in regions: the beam stages in the edge bands, each
+# memory's read registers beside its pins, and the clk_reg side of the
+# register port by its pins on the south edge
 proc hold_in {name x1 y1 x2 y2 patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -216,6 +217,19 @@ set core_top [expr {$core_y + $core_h}]
 set core_right [expr {$core_x + $core_w}]
 hold_in west_band $core_x $core_y [expr {$core_x + $edge_band}] $core_top $west_band_cells
 hold_in east_band [expr {$core_right - $edge_band}] $core_y $core_right $core_top $east_band_cells
+foreach {unit orient side} $macro_plan {
+    set box [[dict get $macro_inst $unit] getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    if {$side eq "south"} {
+        set top [expr {[$box yMin] / double($dbu) - $halo_channel}]
+        set bottom [expr {$top - $read_depth}]
+    } else {
+        set bottom [expr {[$box yMax] / double($dbu) + $halo_channel}]
+        set top [expr {$bottom + $read_depth}]
+    }
+    hold_in ${unit}_read $left $bottom $right $top [list "*$unit.rdata*"]
+}
 set avg_left [expr {[[[dict get $macro_inst u_avg] getBBox] xMin] / double($dbu)}]
 hold_in register_port [expr {$core_x + $edge_band + $halo_channel}] $core_y [expr {$avg_left - $halo_channel}] \
     [expr {$core_y + $port_depth}] $register_port_cells
