@@ -232,7 +232,14 @@ module solver #(
         .gclk    (gclk)
     );
 
-    // Decode the issue of this cycle
+    // Decode the issue of this cycle. A sweep slot issues the chain's own
+    // prompt read at position 0, the terms j = i+1 .. i-1 at positions 1-8
+    // and 10-16, and the next chain's diagonal at 9. Every SRAM access lands
+    // four cycles after its issue, so position 9 leaves the macro free for
+    // the write of the previous chain's x, 13 cycles into the slot, while
+    // that x is read last, 20 cycles into it. With LAGS = 2 a prologue first
+    // writes ys(yP) of every chain to the spare words 48-63, so that a slot
+    // needs one read per term.
     wire [3:0] term_n    = (pos <= 6'd8) ? pos[3:0] - 4'd1 : pos[3:0] - 4'd2;
     wire [3:0] sweep_j   = chain + 4'd1 + term_n;
     wire       from_yp   = (sweep == 2'd0) & ({1'b0, chain} + {1'b0, term_n} < 5'd15);
