@@ -309,7 +309,7 @@
     if (word_pos == 0) begin
       pass_dump_cyc = last_dump_cyc;
       if (check_dump_slot && t0 >= 0) begin
-        expected_dump = t0 + loop_delay + SEGMENT * (pass + 2);
+        expected_dump = t0 + loop_delay + SEGMENT * (pass - pass_base + 2);
         if (pass_dump_cyc != expected_dump)
           fail($sformatf("pass %0d starts after the dump at cycle %0d, expected the dump at %0d",
                          pass, pass_dump_cyc, expected_dump));

@@ -320,10 +320,102 @@
     check_dump_slot = 1'b1;
     solve_limit = 1'b1;
     start_case(1'b1);
+    wait_passes(1);
+    watch_phases();
     finish_case();
     if (solve_max == 0)
       fail("no pass was timed");
     $display("FIGURE solve_cycles %0d", solve_max);
+    check_averaging("muted");
+  endtask
+
+  // STATUS.PHASE through one pass, polled over the register port
+  task automatic watch_phases();
+    logic [31:0] data;
+    int          order [$];
+    int          target;
+    int          phase;
+    string       text;
+    target = pass_count + 1;
+    order.push_back(-1);
+    while (pass_count < target) begin
+      reg_read(ADDR_STATUS, data);
+      phase = int'(data[5:4]);
+      if (phase != order[$])
+        order.push_back(phase);
+    end
+    reg_read(ADDR_STATUS, data);
+    phase = int'(data[5:4]);
+    if (phase != order[$])
+      order.push_back(phase);
+    void'(order.pop_front());
+    if (order.size() > 0 && order[0] == 3)
+      void'(order.pop_front());
+    text = "";
+    foreach (order[i])
+      text = {text, $sformatf(" %0d", order[i])};
+    note($sformatf("STATUS.PHASE through pass %0d:%s", target - 1, text));
+    if (order.size() != 5 || order[0] != 0 || order[1] != 1 || order[2] != 2 || order[3] != 3 || order[4] != 0)
+      fail($sformatf("STATUS.PHASE went through%s, expected 0 1 2 3 0", text));
+  endtask
+
+  // Averages after the loop changes to another case's loop, which has the same
+  // relative delays, so its dumps are that case's loaded averages
+  task automatic check_averaging(input string name);
+    string       folder;
+    bit          ok;
+    logic [31:0] other_setup [0:63];
+    logic [31:0] other_avg [0:127];
+    logic [31:0] data;
+    longint      level;
+    longint      target;
+    int          shift;
+    int          count;
+    int          mismatches;
+
+    folder = $sformatf("tests/cases/%s_l%0d/", name, lags);
+    read_hex({folder, "setup.hex"}, 64, ok);
+    if (!ok)
+      return;
+    read_hex({folder, "avg.hex"}, 128, ok);
+    if (!ok)
+      return;
+    $readmemh({folder, "setup.hex"}, other_setup);
+    $readmemh({folder, "avg.hex"}, other_avg);
+    if (other_setup[5] != {24'h0, other_setup[1][23:16]})
+      fail($sformatf("case %s has a loop skew and cannot serve for the averaging check", name));
+    for (int k = 0; k < 16; k++) begin
+      amp_i[k] = int'($signed(other_setup[16 + k][15:0]));
+      amp_q[k] = int'($signed(other_setup[16 + k][31:16]));
+      delay[k] = int'($signed(other_setup[32 + k]));
+    end
+
+    // restart with another weight; the loaded bits stay set
+    shift = rand_range(1, 7);
+    word_check = 1'b0;
+    check_dump_slot = 1'b0;
+    note($sformatf("loop of case %s, AVG_SHIFT %0d", name, shift));
+    reg_write(ADDR_CTRL, (case_ctrl & ~32'hF00) | (32'(shift) << 8));
+    count = 2;
+    wait_passes(pass_count + count);
+    stop_engine();
+    if (dumps != count)
+      fail($sformatf("%0d dumps averaged, expected %0d", dumps, count));
+
+    mismatches = 0;
+    for (int a = 0; a < 2 * 16 * lags; a++) begin
+      level = longint'($signed(avg_mem[a]));
+      target = longint'($signed(other_avg[a]));
+      for (int d = 0; d < count; d++)
+        level = level + ((target - level) >>> shift);
+      reg_read(12'(32'h400 + a), data);
+      if (data !== 32'(level)) begin
+        fail($sformatf("average read 0x%03h gave 0x%08h after %0d dumps of the new loop, expected 0x%08h",
+                       32'h400 + a, data, count, 32'(level)));
+        mismatches++;
+      end
+    end
+    note($sformatf("averages after the loop change read, %0d mismatches", mismatches));
   endtask
 
   // cases: several cases in one run, with a core reset between them
@@ -374,18 +466,23 @@
     realtime     reset_time;
     int          offset;
     int          pass;
+    int          latency;
     bit          reset_released;
+    string       when;
 
     power_on(1'b0);
     read_version();
     load_case(case_base);
     start_case(1'b1);
+    reg_read(ADDR_CTRL, data);
+    latency = int'(host_last_latency);
+    note($sformatf("a CTRL read is acknowledged after %0d clk_reg cycles", latency));
     wait_passes(1);
 
     // read held through a core reset during correction words
     wait_word(16);
     old_ctrl = ctrl_read_model();
-    offset = rand_range(0, 14);
+    offset = rand_range(0, latency - 1);
     note($sformatf("core reset %0d clk_reg cycles into a CTRL read", offset));
     fork
       reg_read(ADDR_CTRL, data);
@@ -398,6 +495,8 @@
       end
     join
     expected = last_ack_rise < reset_time ? old_ctrl : CTRL_RESET;
+    when = last_ack_rise < reset_time ? "before" : "after";
+    note($sformatf("CTRL read acknowledged %s the core reset", when));
     if (data !== expected)
       fail($sformatf("CTRL read across the core reset gave 0x%08h, expected 0x%08h", data, expected));
     check_status(0, 0);
@@ -406,7 +505,7 @@
 
     // write dropped during a core reset, then an access in the first cycle after it
     wait_word(30);
-    offset = rand_range(0, 10);
+    offset = rand_range(0, latency - 2);
     note($sformatf("core reset %0d clk_reg cycles into a CTRL write", offset));
     reset_released = 1'b0;
     fork
@@ -614,7 +713,7 @@
       reg_read(12'(rand_range(0, 255)), data);
       begin
         @(posedge reg_req);
-        repeat (rand_range(0, 12)) @(negedge clk_reg);
+        repeat (rand_range(0, 5)) @(negedge clk_reg);
         #(0.001 * rand_range(0, 9000));
         pulse_both_resets();
       end
@@ -654,6 +753,8 @@
     int          stage_at_request;
     int unsigned request_cyc;
     int unsigned resume_after;
+    int unsigned hold_boundary;
+    int unsigned hold_dump;
     int          pass;
 
     power_on(1'b0);
@@ -737,6 +838,18 @@
       fail($sformatf("first pass after the swap used the dump at %0d, before the set's first full segment at %0d",
                      pass_dump_cyc, resume_after));
     wait_passes(pass_count + 1);
+
+    // HOLD alone stops the passes and keeps the delays
+    hold_boundary = boundary_count;
+    reg_write(ADDR_CTRL, case_ctrl | 32'h2);
+    reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK) | 32'h2, 32'hFFFF_FFFF, "CTRL with HOLD");
+    while (boundary_count < hold_boundary + 1 || cyc < last_dump_cyc + 300)
+      @(negedge clk_reg);
+    hold_dump = last_dump_cyc;
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_passes(pass_count + 1);
+    if (pass_dump_cyc <= hold_dump)
+      fail($sformatf("a pass used the dump at %0d, taken while HOLD was set", pass_dump_cyc));
 
     // ENABLE cleared while a swap is pending completes it at once
     wait_swap_window(300);
