@@ -4,15 +4,23 @@
 set threads 8
 
 # Kit views
+# The LEFs are those that sign-off reads the DEF with: the flow platform's
+# where it has one, since its technology LEF names the TopMetal vias apart
+# from the kit's.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
-    lappend lefs $kit/sg13g2_sram/lef/$master.lef
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    lappend lefs $lef
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform/setRC.tcl
 set sdc constraints/func.sdc
 
 # Build folder, relative to the repository
