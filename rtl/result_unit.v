@@ -61,9 +61,8 @@ module result_unit (
     localparam T_DISC     = 30;
     localparam T_STEP     = 31;
     localparam T_TAPS     = 32;
-    localparam T_ROTATED  = 36;
-    localparam T_HEAD     = 37;
-    localparam T_TAPS_OUT = 38;
+    localparam T_HEAD     = 36;
+    localparam T_TAPS_OUT = 37;
 
     // Stop the whole pipeline while the queue refuses a word
     wire result_phase = (phase == 2'd3);
@@ -336,7 +335,7 @@ module result_unit (
             taps_late <= {tap3, tap2};
     end
 
-    // Choose the new, previous or neutral gain
+    // Choose the new, previous or neutral gain as the rotation ends
     reg  [31:0] readback;
     reg  [31:0] gain;
     wire [17:0] gain_i = cordic_x[19:2];
@@ -354,15 +353,13 @@ module result_unit (
         end
     endfunction
 
-    always @(posedge gclk) begin
-        if (token[T_ROTATED]) begin
-            if (!chain_weak)
-                gain <= {sat16(gain_q), sat16(gain_i)};
-            else if (valid_before)
-                gain <= readback;
-            else
-                gain <= 32'h0000_4000;
-        end
+    always @(*) begin
+        if (!chain_weak)
+            gain = {sat16(gain_q), sat16(gain_i)};
+        else if (valid_before)
+            gain = readback;
+        else
+            gain = 32'h0000_4000;
     end
 
     // Assemble the result words

@@ -94,34 +94,25 @@ module tap_gen (
         h2_d4 <= sat16(h2_full[35:17]);
     end
 
-    // Multiply by 85, the low byte of 21845
-    reg [24:0] m0_85;
-    reg [24:0] m3_85;
-    reg [15:0] h1_d5;
-    reg [15:0] h2_d5;
-
-    always @(posedge clk) begin
-        m0_85 <= {8'd0, m0} * 25'd85;
-        m3_85 <= {{7{m3[17]}}, m3} * 25'd85;
-        h1_d5 <= h1_d4;
-        h2_d5 <= h2_d4;
-    end
-
-    // Multiply by 257 to complete 21845, rounding h0 up because it is negated
-    wire [35:0] m0_ext  = {11'd0, m0_85};
-    wire [35:0] m3_ext  = {{11{m3_85[24]}}, m3_85};
-    wire [35:0] h0_full = 36'd262143 - (m0_ext << 8) - m0_ext;
-    wire [35:0] h3_full = (m3_ext << 8) + m3_ext;
+    // Multiply by 21845 as eight shifted terms, rounding h0 up because it is
+    // negated. The constant multiplier is small enough for a single stage.
+    wire [35:0] m0_ext  = {19'd0, m0};
+    wire [35:0] m3_ext  = {{18{m3[17]}}, m3};
+    wire [35:0] m0_mul  = (m0_ext << 14) + (m0_ext << 12) + (m0_ext << 10) + (m0_ext << 8)
+                        + (m0_ext << 6) + (m0_ext << 4) + (m0_ext << 2) + m0_ext;
+    wire [35:0] m3_mul  = (m3_ext << 14) + (m3_ext << 12) + (m3_ext << 10) + (m3_ext << 8)
+                        + (m3_ext << 6) + (m3_ext << 4) + (m3_ext << 2) + m3_ext;
+    wire [35:0] h0_full = 36'd262143 - m0_mul;
 
     always @(posedge clk) begin
         h0 <= sat16({h0_full[35], h0_full[35:18]});
-        h1 <= h1_d5;
-        h2 <= h2_d5;
-        h3 <= sat16({h3_full[35], h3_full[35:18]});
+        h1 <= h1_d4;
+        h2 <= h2_d4;
+        h3 <= sat16({m3_mul[35], m3_mul[35:18]});
     end
 
     wire unused_bits = ^{ab_full[35:32], ab_full[14:0], uc_full[35:31], uc_full[14:0],
                          up_sum[35:32], up_sum[14:0], h1_full[16:0], h2_full[16:0],
-                         m3_full[35:33], m3_full[14:0], h0_full[17:0], h3_full[17:0]};
+                         m3_full[35:33], m3_full[14:0], h0_full[17:0], m3_mul[17:0]};
 
 endmodule
