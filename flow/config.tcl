@@ -68,8 +68,8 @@ set pin_sides {
 set west_band_cells {u_beam.beam_west_q* u_sample.west_*}
 set east_band_cells {u_beam.beam_east_q*}
 set register_port_cells {u_port.* u_rst_reg.* u_rst_core_reg.* u_cdc.u_ack_sync.*}
-set port_depth 150.0
-set read_depth 50.0
+set port_depth 25.0
+set read_depth 22.68
 
 # Cells that repairs must not use
 set barred_cells {

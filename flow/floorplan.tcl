@@ -174,21 +174,17 @@ put_macro u_xcorr0 $table_x $y0 [dict get $plan_orient u_xcorr0] 0
 # Take the rows from under the macros
 cut_rows -halo_width_x $halo_channel -halo_width_y $halo_channel
 
-# Keep cells off the macro edges, and thin them where pins face logic
+# Keep cells off the macro edges
+# The pin side's wider halo is room for the read registers and the buffers
+# on the memory inputs, so it takes no blockage.
 foreach {unit orient side} $macro_plan {
     set box [[dict get $macro_inst $unit] getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set bottom [expr {[$box yMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    set top [expr {[$box yMax] / double($dbu)}]
-    set region [list [expr {max($core_x, $left - $halo_channel)}] [expr {max($core_y, $bottom - $halo_channel)}] \
-        [expr {min($core_x + $core_w, $right + $halo_channel)}] [expr {min($core_y + $core_h, $top + $halo_channel)}]]
-    create_blockage -region $region
-    if {$side eq "south"} {
-        create_blockage -region [list $left [expr {$bottom - $halo_pins}] $right [expr {$bottom - $halo_channel}]] -max_density 50
-    } else {
-        create_blockage -region [list $left [expr {$top + $halo_channel}] $right [expr {$top + $halo_pins}]] -max_density 50
-    }
+    set left [expr {[$box xMin] / double($dbu) - $halo_channel}]
+    set bottom [expr {[$box yMin] / double($dbu) - $halo_channel}]
+    set right [expr {[$box xMax] / double($dbu) + $halo_channel}]
+    set top [expr {[$box yMax] / double($dbu) + $halo_channel}]
+    create_blockage -region [list [expr {max($core_x, $left)}] [expr {max($core_y, $bottom)}] \
+        [expr {min($core_x + $core_w, $right)}] [expr {min($core_y + $core_h, $top)}]]
 }
 
 # Hold register groups in regions: the beam stages in the edge bands, each
