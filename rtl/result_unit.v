@@ -64,7 +64,9 @@ module result_unit (
     localparam T_HEAD     = 36;
     localparam T_TAPS_OUT = 37;
 
-    // Stop the whole pipeline while the queue refuses a word
+    // Stop the whole pipeline while the queue refuses a word. The gates
+    // also open during reset, so that every register behind them sees a
+    // clock edge while reset is low, whatever state it starts from.
     wire result_phase = (phase == 2'd3);
     wire solve_phase  = (phase == 2'd2);
     wire stall        = q_valid & !q_ready;
@@ -76,14 +78,14 @@ module result_unit (
 
     clock_gate u_gate (
         .clk     (clk),
-        .enable  (advance),
+        .enable  (advance | !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk)
     );
 
     clock_gate u_div_gate (
         .clk     (clk),
-        .enable  (advance | solve_phase),
+        .enable  (advance | solve_phase | !rst_n),
         .scan_en (scan_en),
         .gclk    (div_clk)
     );
