@@ -144,7 +144,10 @@ module avg_unit #(
         base_q <= old_q;
     end
 
-    // Drive the macro; the new average always fits in 32 bits
+    // The new average always fits in 32 bits, so the step's sign bit is spare
+    wire unused_bits = step_i[32] ^ step_q[32];
+
+    // Drive the macro
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             avg_en <= 1'b0;
