@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= build
-LAGS ?= 3
+LAGS ?= 2
 export BUILD
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

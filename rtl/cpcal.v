@@ -1,7 +1,7 @@
 // Coupler-path calibration estimator
 
 module cpcal #(
-    parameter LAGS = 3
+    parameter LAGS = 2
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,
