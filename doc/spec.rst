@@ -119,7 +119,10 @@ Average
 
 The average SRAM holds ``y[k][l]`` at word ``LAGS*k + l`` and the solved term
 ``x[k]`` at word ``16*LAGS + k``. A word is 64 bits, bits 31:0 for I and 63:32
-for Q. ``y`` is the dump scaled by 2**8 and averaged, per component::
+for Q. Solved terms are 18-bit values, sign-extended in each half. With
+``LAGS`` = 2, words 48 + k hold ``ys(yP[k])`` in the same form, written at the
+start of each solve, because a slot has no room for the two reads that the
+prompt average needs. ``y`` is the dump scaled by 2**8 and averaged, per component::
 
     if loaded[k]:  y = y + asr((d << 8) - y, AVG_SHIFT)
     else:          y = d << 8
@@ -354,20 +357,23 @@ Segment schedule
 
 The engine runs once per averaged dump. Correlation never stops.
 
-=======  ==========================================  ============================  ====================
-phase    work                                        owner of the average SRAM     cycles, LAGS = 3
-=======  ==========================================  ============================  ====================
-dump     accumulators to dump registers              none                          1
-average  per chain, read all lags, then write them   average unit                  16 x 6 + 10 = 106
-solve    SWEEPS sweeps of 16 slots of 17 cycles,     solver                        12 + 3 x 16 x 17 + 20 = 848
-         after a 12-cycle start
-result   leakage pass and result pass together,      solver (reads), result unit   16 x 32 + 40 = 552
+=======  ==========================================  ============================  =========  =========
+phase    work                                        owner of the average SRAM     LAGS = 3   LAGS = 2
+=======  ==========================================  ============================  =========  =========
+dump     accumulators to dump registers              none                          1          1
+average  per chain, read all lags, then write them   average unit                  101        69
+solve    a start, then SWEEPS sweeps of 16 slots     solver                        824        869
+         of 17 cycles (LAGS = 2: a 48-access
+         prologue first)
+result   leakage pass and result pass together,      solver (reads), result unit   563        563
          one 32-cycle slot a chain                   (u_result)
-idle     register port                               register port                 the rest
-=======  ==========================================  ============================  ====================
+idle     register port                               register port                 the rest   the rest
+=======  ==========================================  ============================  =========  =========
 
-From the dump to the last result word written takes about 1,510 cycles with
-``SWEEPS`` = 3, against the limit of 1,600. The testbench measures it at the
+The cycle counts are those measured on the RTL with ``SWEEPS`` = 3. The solve
+takes ``8 + 272 * SWEEPS`` cycles with ``LAGS`` = 3 and ``53 + 272 * SWEEPS``
+with ``LAGS`` = 2. From the dump to the last result word written takes about
+1,500 cycles, against the limit of 1,600. The testbench measures it at the
 ports, from the cycle in which the segment's last sample is on the sum pins to
 the transfer of the pass's last correction word, and prints
 ``FIGURE solve_cycles N``, the longest such interval over the workload's

@@ -587,7 +587,8 @@ class Registers:
 # engine
 
 def average_memory(avg, x, lags):
-    # Words past 16*LAGS + 15 are never written, so they are left at 0 here.
+    # With LAGS = 3 the memory is full. With LAGS = 2 the solve keeps each
+    # chain's ys(yP) in words 48 to 63, since two reads would not fit a slot.
     memory = [0] * 64
     for k in range(CHAINS):
         for l in range(lags):
@@ -596,6 +597,10 @@ def average_memory(avg, x, lags):
     if x is not None:
         for k in range(CHAINS):
             memory[16 * lags + k] = unsigned(x[k][0], 32) | unsigned(x[k][1], 32) << 32
+        if lags == 2:
+            for k in range(CHAINS):
+                term = ys_pair(prompt_average(avg.y[k], lags))
+                memory[48 + k] = unsigned(term[0], 32) | unsigned(term[1], 32) << 32
     return memory
 
 
