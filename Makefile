@@ -7,7 +7,7 @@ LAGS ?= 2
 export BUILD
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-STAGES := floorplan scan pdn gpl stitch place
+STAGES := floorplan scan pdn gpl stitch place cts
 
 .PHONY: synth $(STAGES) flow-ci picture check FORCE
 
@@ -18,6 +18,7 @@ pdn: $(BUILD)/pdn/cpcal.odb
 gpl: $(BUILD)/gpl/cpcal.odb
 stitch: $(BUILD)/stitch/cpcal.odb
 place: $(BUILD)/place/cpcal.odb
+cts: $(BUILD)/cts/cpcal.odb
 flow-ci: gpl
 
 # A stage reruns only when the hash of its inputs changes; the stamp is
@@ -45,6 +46,8 @@ $(BUILD)/stitch/inputs: $(BUILD)/gpl/cpcal.odb flow/scan_stitch.tcl flow/config.
 	$(stamp)
 $(BUILD)/place/inputs: $(BUILD)/stitch/cpcal.odb flow/place.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
+$(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(stamp)
 
 $(BUILD)/floorplan/cpcal.odb: $(BUILD)/floorplan/inputs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1
@@ -58,6 +61,8 @@ $(BUILD)/stitch/cpcal.odb: $(BUILD)/stitch/inputs
 	$(LAYOUT) flow/scan_stitch.tcl > $(BUILD)/stitch/stitch.log 2>&1
 $(BUILD)/place/cpcal.odb: $(BUILD)/place/inputs
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1
+$(BUILD)/cts/cpcal.odb: $(BUILD)/cts/inputs
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1
 
 picture: place
 	$(PICTURE) flow/picture.tcl

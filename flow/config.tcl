@@ -21,6 +21,23 @@ foreach master $macro_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set rc_file $platform/setRC.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Corners: cell and memory Liberty names, and the capacitance spread of the
+# extraction rules, which hold the nominal case only
+set corners {
+    slow {cells slow_1p08V_125C memory slow_1p08V_125C spread 1.12}
+    typ  {cells typ_1p20V_25C   memory typ_1p20V_25C   spread 1.0}
+    fast {cells fast_1p32V_m40C memory fast_1p32V_m55C spread 0.88}
+}
+proc corner_libs {corner} {
+    set names [dict get $::corners $corner]
+    set libs [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $names cells].lib]
+    foreach master $::macro_masters {
+        lappend libs $::kit/sg13g2_sram/lib/${master}_[dict get $names memory].lib
+    }
+    return $libs
+}
 set sdc constraints/func.sdc
 
 # Build folder, relative to the repository
@@ -80,6 +97,16 @@ set barred_cells {
 # Placement
 set place_density 0.62
 
+# Clock trees
+set max_fanout 8
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+set memory_clock_buffer sg13g2_buf_16
+set clock_slew_limit 0.150
+set port_skew_limit 0.5
+
 # Routing
 set signal_layers Metal1-Metal5
 set pin_layer_vertical Metal2
@@ -101,6 +128,88 @@ proc open_stage {stage} {
         read_liberty $lib
     }
     read_db $::build/$stage/cpcal.odb
+}
+
+# Open a stage's checkpoint with all three corners, for repairs after the tree
+proc open_stage_corners {stage} {
+    foreach lef $::lefs {
+        read_lef $lef
+    }
+    define_corners {*}[dict keys $::corners]
+    dict for {corner names} $::corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::build/$stage/cpcal.odb
+}
+
+# Report the worst setup and hold slack of each corner
+proc report_corners {} {
+    foreach corner [dict keys $::corners] {
+        foreach {kind delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+            puts "timing: $corner $kind worst slack $slack"
+        }
+    }
+    report_tns -max
+    report_tns -min
+}
+
+# Report the clock pin slew at the typical corner
+proc report_clock_slew {limit} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set pins [all_registers -clock_pins]
+    foreach pin $pins {
+        with_output_to_variable text {report_slews -scenes typ -digits 4 $pin}
+        set slews [regexp -all -inline {[0-9]+\.[0-9]+} [lrange $text 1 end]]
+        set slew [tcl::mathfunc::max {*}$slews]
+        if {$slew > $limit} {
+            incr over
+            puts [format "clocks: %s at %.1f ps" [get_full_name $pin] [expr {$slew * 1000}]]
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clocks: typical clock pin slew at most %.1f ps (%s), %d of %d pins over %.0f ps" \
+        [expr {$worst * 1000}] $worst_pin $over [llength $pins] [expr {$limit * 1000}]]
+}
+
+# Report how far the port registers are clocked from their clock's mean
+# arrival, at each corner
+proc report_port_skew {limit} {
+    set registers {}
+    foreach cell [get_fanout -from [get_ports {beam_in* sum_* corr_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}] -endpoints_only -only_cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to [get_ports {beam_out* chip_* corr_valid corr_chain* corr_word* corr_data* reg_ack reg_rdata* scan_out*}] -startpoints_only -only_cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    foreach clock {clk_core clk_reg} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set mean [::clock_arrival::mean $pins]
+            set worst 0.0
+            set worst_pin ""
+            set count 0
+            dict for {pin latency} $pins {
+                if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+                    continue
+                }
+                incr count
+                if {abs($latency - $mean) > $worst} {
+                    set worst [expr {abs($latency - $mean)}]
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+            puts [format "clocks: %s %s mean arrival %.3f ns, %d port registers within %.3f ns (%s), limit %.3f" \
+                $clock $corner $mean $count $worst $worst_pin $limit]
+        }
+    }
 }
 
 # Save a stage's checkpoint
