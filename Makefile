@@ -7,7 +7,7 @@ LAGS ?= 2
 export BUILD
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-STAGES := floorplan scan pdn gpl stitch place cts
+STAGES := floorplan scan pdn gpl stitch place cts route
 
 .PHONY: synth $(STAGES) flow-ci picture check FORCE
 
@@ -19,6 +19,7 @@ gpl: $(BUILD)/gpl/cpcal.odb
 stitch: $(BUILD)/stitch/cpcal.odb
 place: $(BUILD)/place/cpcal.odb
 cts: $(BUILD)/cts/cpcal.odb
+route: $(BUILD)/route/cpcal.odb
 flow-ci: gpl
 
 # A stage reruns only when the hash of its inputs changes; the stamp is
@@ -48,6 +49,8 @@ $(BUILD)/place/inputs: $(BUILD)/stitch/cpcal.odb flow/place.tcl flow/config.tcl 
 	$(stamp)
 $(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
+$(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(stamp)
 
 $(BUILD)/floorplan/cpcal.odb: $(BUILD)/floorplan/inputs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1
@@ -63,6 +66,8 @@ $(BUILD)/place/cpcal.odb: $(BUILD)/place/inputs
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1
 $(BUILD)/cts/cpcal.odb: $(BUILD)/cts/inputs
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1
+$(BUILD)/route/cpcal.odb: $(BUILD)/route/inputs
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1
 
 picture: place
 	$(PICTURE) flow/picture.tcl

@@ -108,7 +108,14 @@ set clock_slew_limit 0.150
 set port_skew_limit 0.5
 
 # Routing
+# Crowding Metal2 slows detailed routing most, so global routing leaves
+# room there and on Metal1, which holds the cell pins and rails.
 set signal_layers Metal1-Metal5
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 3
+set route_threads 8
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 
@@ -209,6 +216,23 @@ proc report_port_skew {limit} {
             puts [format "clocks: %s %s mean arrival %.3f ns, %d port registers within %.3f ns (%s), limit %.3f" \
                 $clock $corner $mean $count $worst $worst_pin $limit]
         }
+    }
+}
+
+# Extract the routed wires and time each corner with its capacitance spread
+proc read_extracted {folder} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    file mkdir $folder
+    write_spef $folder/cpcal.spef
+    set file [open $folder/cpcal.spef]
+    set text [read $file]
+    close $file
+    dict for {corner names} $::corners {
+        set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $names spread] PF"] $text]
+        set file [open $folder/$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $folder/$corner.spef
     }
 }
 

@@ -151,6 +151,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_connect
 check_placement
 
 # Report timing at each corner
