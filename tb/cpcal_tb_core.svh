@@ -11,16 +11,11 @@
   logic [31:0] ctrl_model;
   bit          enable_model;
   bit          hold_model;
-  logic [15:0] aref_model;
-  logic [15:0] amin_model;
-  bit          aref_known;
   int          inj_set;
   int          cor_set;
   int          swap_stage;
   int unsigned swap_req_cyc;
-  int unsigned swap_inj_cyc;
   int unsigned swap_cor_cyc;
-  int          straddles;
   logic [31:0] seq_shadow   [0:511];
   bit          seq_known    [0:511];
   logic [31:0] table_shadow [0:767];
@@ -44,7 +39,6 @@
   bit          hold_words;
   bit          hold_pass_open;
   bit          word_check;
-  bit          check_pass_timing;
   bit          solve_limit;
   bit          check_dump_slot;
   int          word_pos;
@@ -54,15 +48,12 @@
   int unsigned ready_low_cyc;
   int          solve_max;
   int          weak_seen;
-  int unsigned words_seen;
-  int unsigned last_word_cyc;
   int          ready_mode;
   bit          prev_valid;
   bit          prev_ready;
   logic [3:0]  prev_chain;
   logic [1:0]  prev_word;
   logic [31:0] prev_data;
-  event        pass_done;
 
   // Loop and beam
   logic [31:0]  chip_hist [0:511];
@@ -72,11 +63,9 @@
     ctrl_model = CTRL_RESET;
     enable_model = 1'b0;
     hold_model = 1'b0;
-    aref_known = 1'b0;
     inj_set = 0;
     cor_set = 0;
     swap_stage = 0;
-    straddles = 0;
     inj_state = INJ_OFF;
     words_enabled = 1'b0;
     hold_words = 1'b0;
@@ -163,11 +152,6 @@
     end else if (addr < 12'h400) begin
       table_shadow[int'(addr) - 256] = data;
       table_known[int'(addr) - 256] = 1'b1;
-    end else if (addr == ADDR_AREF) begin
-      aref_model = data[15:0];
-      aref_known = 1'b1;
-    end else if (addr == ADDR_AMIN) begin
-      amin_model = data[15:0];
     end else if (addr == ADDR_STATUS) begin
       weak_seen = 0;
       pass_base = pass_count;
@@ -238,7 +222,6 @@
           if (position == 0 && swap_stage == 1 && cyc > swap_req_cyc) begin
             inj_set = 1 - inj_set;
             swap_stage = 2;
-            swap_inj_cyc = cyc;
             note($sformatf("injector changes to set %0d", inj_set));
           end
 
@@ -253,7 +236,6 @@
               cor_set = 1 - cor_set;
               swap_stage = 0;
               swap_cor_cyc = cyc;
-              straddles = straddles + 1;
               note($sformatf("correlators change to set %0d", cor_set));
             end
           end
@@ -290,8 +272,6 @@
     logic [31:0] expected;
     chain = word_pos >> 2;
     pass = pass_count;
-    words_seen = words_seen + 1;
-    last_word_cyc = cyc;
     if (!words_enabled && !(hold_words && hold_pass_open && word_pos != 0))
       fail($sformatf("correction word (chain %0d word %0d) while ENABLE is 0", corr_chain, corr_word));
     else if (hold_words && !(hold_pass_open && word_pos != 0))
@@ -319,7 +299,7 @@
       weak_seen = weak_seen + 1;
     if (word_pos == 63) begin
       span = int'(cyc) - (int'(pass_dump_cyc) - 1);
-      if (check_pass_timing && ready_low_cyc < pass_dump_cyc) begin
+      if (ready_low_cyc < pass_dump_cyc) begin
         note($sformatf("pass %0d: %0d cycles from the last sample to the last word", pass, span));
         if (span > solve_max)
           solve_max = span;
@@ -329,7 +309,6 @@
       word_pos = 0;
       pass_count = pass_count + 1;
       hold_pass_open = 1'b0;
-      -> pass_done;
     end else begin
       word_pos = word_pos + 1;
     end
@@ -364,6 +343,10 @@
         fail($sformatf("beam_out differs from beam_in two cycles before (bits 63:0 0x%016h, expected 0x%016h)",
                        beam_out[63:0], beam_hist[(cyc - 2) % 4][63:0]));
       end
+
+      // scan is idle in functional mode
+      if (scan_out !== 9'h0)
+        fail($sformatf("scan_out is 0x%03h in functional mode", scan_out));
 
       // outputs held in reset
       if (core_age == 0) begin

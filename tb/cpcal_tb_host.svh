@@ -4,11 +4,9 @@
   int unsigned host_timeout;
   int unsigned host_last_latency;
   int unsigned host_ack_cyc;
-  int unsigned host_req_cyc;
   bit          host_jitter;
   bit          host_abort;
   bit          host_aborted;
-  bit          host_read_active;
 
   // Checker state
   bit          reg_checks_on;
@@ -47,8 +45,6 @@
     reg_addr = addr;
     reg_wdata = we ? wdata : rand32();
     reg_req = 1'b1;
-    host_read_active = !we;
-    host_req_cyc = cyc;
     model_on_request(we, addr, wdata);
 
     // wait for the acknowledge
@@ -82,7 +78,6 @@
 
     // release and wait for the acknowledge to fall
     reg_req = 1'b0;
-    host_read_active = 1'b0;
     reg_we = rand32() % 2 == 1;
     reg_addr = 12'(rand32());
     reg_wdata = rand32();

@@ -16,18 +16,15 @@
     host_jitter = 1'b0;
     host_abort = 1'b0;
     host_aborted = 1'b0;
-    host_read_active = 1'b0;
     reg_checks_on = 1'b0;
     core_checks_on = 1'b0;
     core_age = 0;
     ready_mode = 0;
     word_check = 1'b1;
-    check_pass_timing = 1'b1;
     solve_limit = 1'b0;
     check_dump_slot = 1'b0;
     ready_low_cyc = 0;
     solve_max = 0;
-    words_seen = 0;
     boundary_count = 0;
     t0 = -1;
     loop_p = 0;
@@ -118,7 +115,7 @@
   endtask
 
   // Case files
-  task automatic read_hex(input string path, input int count, output bit ok);
+  task automatic check_file(input string path, output bit ok);
     int fd;
     fd = $fopen(path, "r");
     ok = fd != 0;
@@ -140,17 +137,17 @@
       setup_mem[i] = 32'h0;
     for (int i = 0; i < MAX_PASS * 64; i++)
       words_mem[i] = 32'h0;
-    read_hex({folder, "setup.hex"}, 64, ok);
+    check_file({folder, "setup.hex"}, ok);
     all_ok &= ok;
-    read_hex({folder, "seq.hex"}, 256, ok);
+    check_file({folder, "seq.hex"}, ok);
     all_ok &= ok;
-    read_hex({folder, "tables.hex"}, 768, ok);
+    check_file({folder, "tables.hex"}, ok);
     all_ok &= ok;
-    read_hex({folder, "words.hex"}, 0, ok);
+    check_file({folder, "words.hex"}, ok);
     all_ok &= ok;
-    read_hex({folder, "avg.hex"}, 128, ok);
+    check_file({folder, "avg.hex"}, ok);
     all_ok &= ok;
-    read_hex({folder, "result.hex"}, 128, ok);
+    check_file({folder, "result.hex"}, ok);
     all_ok &= ok;
     if (!all_ok)
       finish_run();
@@ -244,16 +241,14 @@
   // Average and results memories against the case
   task automatic check_memories();
     logic [31:0] data;
-    int          used;
     int          mismatches;
     if ((case_flags & 1) == 0)
       return;
-    used = 2 * (16 * lags + 16);
     mismatches = 0;
     for (int a = 0; a < 256; a++) begin
       reg_read(12'(32'h400 + a), data);
       if (a < 128) begin
-        if (a < used && data !== avg_mem[a]) begin
+        if (data !== avg_mem[a]) begin
           fail($sformatf("average read 0x%03h gave 0x%08h, expected 0x%08h", 32'h400 + a, data, avg_mem[a]));
           mismatches++;
         end
@@ -322,11 +317,42 @@
     start_case(1'b1);
     wait_passes(1);
     watch_phases();
+    check_engine_reads();
     finish_case();
     if (solve_max == 0)
       fail("no pass was timed");
     $display("FIGURE solve_cycles %0d", solve_max);
     check_averaging("muted");
+  endtask
+
+  // Reads of the results and average memories wait while the engine owns them, so
+  // they return what the running pass writes
+  task automatic check_engine_reads();
+    logic [31:0] data;
+    int          pass;
+    int          index;
+    int unsigned boundary;
+
+    wait_passes(3);
+    wait_word(1);
+    pass = pass_count;
+    reg_read(12'h4F8, data);
+    if (data !== words_mem[pass * 64 + 60])
+      fail($sformatf("results read of chain 15 during pass %0d gave 0x%08h, expected 0x%08h", pass, data,
+                     words_mem[pass * 64 + 60]));
+
+    if ((case_flags & 1) == 0)
+      return;
+    wait_passes(case_passes - 1);
+    boundary = boundary_count;
+    while (boundary_count == boundary)
+      @(negedge clk_core);
+    repeat (300) @(negedge clk_core);
+    index = 2 * (16 * lags + 15);
+    reg_read(12'(32'h400 + index), data);
+    if (data !== avg_mem[index])
+      fail($sformatf("average read of x[15] during the last pass gave 0x%08h, expected 0x%08h", data,
+                     avg_mem[index]));
   endtask
 
   // STATUS.PHASE through one pass, polled over the register port
@@ -369,15 +395,16 @@
     logic [31:0] data;
     longint      level;
     longint      target;
+    longint      expected_avg [0:95];
     int          shift;
     int          count;
     int          mismatches;
 
     folder = $sformatf("tests/cases/%s_l%0d/", name, lags);
-    read_hex({folder, "setup.hex"}, 64, ok);
+    check_file({folder, "setup.hex"}, ok);
     if (!ok)
       return;
-    read_hex({folder, "avg.hex"}, 128, ok);
+    check_file({folder, "avg.hex"}, ok);
     if (!ok)
       return;
     $readmemh({folder, "setup.hex"}, other_setup);
@@ -408,11 +435,30 @@
       target = longint'($signed(other_avg[a]));
       for (int d = 0; d < count; d++)
         level = level + ((target - level) >>> shift);
+      expected_avg[a] = level;
       reg_read(12'(32'h400 + a), data);
       if (data !== 32'(level)) begin
         fail($sformatf("average read 0x%03h gave 0x%08h after %0d dumps of the new loop, expected 0x%08h",
                        32'h400 + a, data, count, 32'(level)));
         mismatches++;
+      end
+    end
+
+    // with LAGS = 2 the solve keeps the scaled prompt terms in words 48 to 63
+    if (lags == 2) begin
+      for (int a = 0; a < 32; a++) begin
+        level = (expected_avg[4 * (a >> 1) + (a & 1)] + expected_avg[4 * (a >> 1) + 2 + (a & 1)]) >>> 1;
+        level = level >>> 14;
+        if (level > 131071)
+          level = 131071;
+        if (level < -131072)
+          level = -131072;
+        reg_read(12'(32'h460 + a), data);
+        if (data !== 32'(level)) begin
+          fail($sformatf("average read 0x%03h gave 0x%08h after the loop change, expected the prompt term 0x%08h",
+                         32'h460 + a, data, 32'(level)));
+          mismatches++;
+        end
       end
     end
     note($sformatf("averages after the loop change read, %0d mismatches", mismatches));
@@ -458,6 +504,38 @@
     end
   endtask
 
+  // One core reset pulse, offset clk_reg cycles into a CTRL access
+  task automatic core_reset_during(input bit we, input int offset);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    logic [31:0] expected;
+    realtime     reset_time;
+    first = (32'h005A_3110 ^ (rand32() & 32'h00FF_0000)) & CTRL_MASK & ~32'h7;
+    second = (32'h0033_5120 ^ (rand32() & 32'h00FF_0000)) & CTRL_MASK & ~32'h7;
+    reg_write(ADDR_CTRL, first);
+    reset_time = 0;
+    fork
+      reg_access(we, ADDR_CTRL, second, data);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_reg);
+        #(0.001 * rand_range(0, 9900));
+        reset_time = $realtime;
+        pulse_core_reset();
+      end
+    join
+    if (we) begin
+      expected = last_ack_rise < reset_time ? CTRL_RESET : second;
+      reg_expect(ADDR_CTRL, expected, 32'hFFFF_FFFF, "CTRL after a write across a core reset");
+    end else begin
+      expected = last_ack_rise < reset_time ? first : CTRL_RESET;
+      if (data !== expected)
+        fail($sformatf("CTRL read across a core reset gave 0x%08h, expected 0x%08h", data, expected));
+    end
+    reg_write(ADDR_CTRL, CTRL_RESET);
+  endtask
+
   // reset_core: core reset in mid-traffic, three times
   task automatic test_reset_core();
     logic [31:0] data;
@@ -472,11 +550,19 @@
 
     power_on(1'b0);
     read_version();
-    load_case(case_base);
-    start_case(1'b1);
     reg_read(ADDR_CTRL, data);
     latency = int'(host_last_latency);
     note($sformatf("a CTRL read is acknowledged after %0d clk_reg cycles", latency));
+
+    // core reset swept over a read and a write
+    for (int sweep = 0; sweep <= latency + 1; sweep++)
+      core_reset_during(1'b0, sweep);
+    for (int sweep = 0; sweep <= latency + 1; sweep++)
+      core_reset_during(1'b1, sweep);
+    note("core reset swept over a read and a write");
+
+    load_case(case_base);
+    start_case(1'b1);
     wait_passes(1);
 
     // read held through a core reset during correction words
@@ -593,7 +679,7 @@
     join
 
     // nothing may acknowledge while idle
-    repeat (30) @(negedge clk_reg);
+    repeat (rand_range(0, 30)) @(negedge clk_reg);
     if (we) begin
       reg_read(12'(address), data);
       if (data !== new_value && (acked || data !== old_value))
@@ -748,7 +834,6 @@
 
   // swap: set swap under traffic with HOLD and a table rewrite
   task automatic test_swap();
-    logic [31:0] data;
     int          rotation;
     int          stage_at_request;
     int unsigned request_cyc;
