@@ -115,6 +115,25 @@ set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
+
+# Fill
+# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Cell layouts for the stream, in the order of the LEFs
+set cell_gds [list $platform/gds/sg13g2_stdcell.gds]
+foreach master $macro_masters {
+    set gds $platform/gds/$master.gds
+    if {![file exists $gds]} {
+        set gds $kit/sg13g2_sram/gds/$master.gds
+    }
+    lappend cell_gds $gds
+}
+set layer_map $platform/sg13g2.map
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 set route_threads 8
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -151,14 +170,18 @@ proc open_stage_corners {stage} {
     read_db $::build/$stage/cpcal.odb
 }
 
+# Find the worst setup (max) or hold (min) slack, over all corners or at one
+proc worst_slack {delay {corner ""}} {
+    set scenes [expr {$corner eq "" ? [dict keys $::corners] : $corner}]
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 1 -sort_by_slack] 0]
+    expr {$path eq "" ? 1e30 : [get_property $path slack]}
+}
+
 # Report the worst setup and hold slack of each corner
 proc report_corners {} {
     foreach corner [dict keys $::corners] {
-        foreach {kind delay} {setup max hold min} {
-            set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-            set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-            puts "timing: $corner $kind worst slack $slack"
-        }
+        puts [format "timing: %s setup worst slack %.3f" $corner [worst_slack max $corner]]
+        puts [format "timing: %s hold worst slack %.3f" $corner [worst_slack min $corner]]
     }
     report_tns -max
     report_tns -min

@@ -8,6 +8,7 @@ read_sdc $sdc
 source $rc_file
 set_routing_layers -signal $signal_layers
 set_dont_use $barred_cells
+unset_dont_use $antenna_cell
 file mkdir $build/route
 
 # Route globally and stop on overflow
@@ -30,7 +31,6 @@ estimate_parasitics -global_routing
 report_corners
 
 # Repair antennas on the global routes
-unset_dont_use $antenna_cell
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
