@@ -7,9 +7,9 @@ LAGS ?= 2
 export BUILD
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-STAGES := floorplan scan pdn gpl stitch place cts route
+STAGES := floorplan scan pdn gpl stitch place cts route eco final
 
-.PHONY: synth $(STAGES) flow-ci picture check FORCE
+.PHONY: synth $(STAGES) gds flow-ci picture check FORCE
 
 synth: $(BUILD)/synth/cpcal.v
 floorplan: $(BUILD)/floorplan/cpcal.odb
@@ -20,6 +20,9 @@ stitch: $(BUILD)/stitch/cpcal.odb
 place: $(BUILD)/place/cpcal.odb
 cts: $(BUILD)/cts/cpcal.odb
 route: $(BUILD)/route/cpcal.odb
+eco: $(BUILD)/eco/cpcal.odb
+final: $(BUILD)/final/cpcal.odb
+gds: $(BUILD)/final/cpcal.gds
 flow-ci: gpl
 
 # A stage reruns only when the hash of its inputs changes; the stamp is
@@ -51,6 +54,10 @@ $(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl const
 	$(stamp)
 $(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
+$(BUILD)/eco/inputs: $(BUILD)/route/cpcal.odb flow/eco.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+	$(stamp)
+$(BUILD)/final/inputs: $(BUILD)/eco/cpcal.odb flow/fill.tcl flow/config.tcl tools/tools.mk FORCE
+	$(stamp)
 
 $(BUILD)/floorplan/cpcal.odb: $(BUILD)/floorplan/inputs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1
@@ -68,6 +75,15 @@ $(BUILD)/cts/cpcal.odb: $(BUILD)/cts/inputs
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1
 $(BUILD)/route/cpcal.odb: $(BUILD)/route/inputs
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1
+$(BUILD)/eco/cpcal.odb: $(BUILD)/eco/inputs
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1
+$(BUILD)/final/cpcal.odb: $(BUILD)/final/inputs
+	$(LAYOUT) flow/fill.tcl > $(BUILD)/final/fill.log 2>&1
+
+# Stream the final DEF with the cells' own layouts
+$(BUILD)/final/cpcal.gds: $(BUILD)/final/cpcal.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final/cpcal.def -rd views=$(BUILD)/final/stream.txt \
+		-rd out=$@ > $(BUILD)/final/gds.log 2>&1
 
 picture: place
 	$(PICTURE) flow/picture.tcl
