@@ -9,7 +9,7 @@ export BUILD
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STAGES := floorplan scan pdn gpl stitch place cts route eco final
 
-.PHONY: synth $(STAGES) gds flow-ci picture check FORCE
+.PHONY: synth $(STAGES) gds views flow-ci picture check FORCE
 
 synth: $(BUILD)/synth/cpcal.v
 floorplan: $(BUILD)/floorplan/cpcal.odb
@@ -84,6 +84,21 @@ $(BUILD)/final/cpcal.odb: $(BUILD)/final/inputs
 $(BUILD)/final/cpcal.gds: $(BUILD)/final/cpcal.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final/cpcal.def -rd views=$(BUILD)/final/stream.txt \
 		-rd out=$@ > $(BUILD)/final/gds.log 2>&1
+
+# Hand-off views: each corner's timing model in a session of its own
+VIEWS := $(BUILD)/views
+CORNERS := slow typ fast
+views: $(VIEWS)/cpcal.gds $(VIEWS)/cpcal.lef $(foreach corner,$(CORNERS),$(VIEWS)/cpcal_$(corner).lib)
+
+$(VIEWS)/cpcal.gds: $(BUILD)/final/cpcal.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/cpcal.lef: $(BUILD)/final/cpcal.odb flow/abstract.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+$(VIEWS)/cpcal_%.lib: $(BUILD)/final/cpcal.odb flow/views.tcl flow/config.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1
 
 picture: place
 	$(PICTURE) flow/picture.tcl
