@@ -253,4 +253,7 @@ dict for {name entry} $flops {
 set made [grow_tree $enable $sinks [$db findMaster sg13g2_buf_2] [$db findMaster sg13g2_buf_4]]
 puts "scan: scan_en drives [llength $sinks] pins through $made buffers"
 
+# Join the new buffers to the supply nets
+global_connect
+
 save_stage stitch
