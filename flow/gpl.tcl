@@ -1,9 +1,16 @@
 # cpcal global placement
 
 source flow/config.tcl
+source flow/checks.tcl
 set_thread_count $threads
 open_stage pdn
-read_sdc $sdc
+
+# Check the constraints, memories and supplies before placing
+read_constraints
+check_constrained
+check_macros
+check_supplies
+
 source $rc_file
 set_routing_layers -signal $signal_layers
 set_dont_use $barred_cells

@@ -1,11 +1,13 @@
 # cpcal detailed placement
 
 source flow/config.tcl
+source flow/checks.tcl
 set_thread_count $threads
 open_stage stitch
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_sdc $sdc
+read_constraints
+check_constrained
 source $rc_file
 set_routing_layers -signal $signal_layers
 set_dont_use $barred_cells
@@ -53,7 +55,8 @@ dict for {key iterms} $loads {
 }
 puts "place: $count memory inputs buffered at their pins"
 detailed_placement
-check_placement
+check_legal
+check_supplies
 
 # Report timing at the slow corner
 file mkdir $build/place
