@@ -105,3 +105,96 @@ picture: place
 
 check: place
 	python3 flow/check_floorplan.py $(BUILD)/place/cpcal.def flow/config.tcl
+
+# ---------------------------------------------------------------------------
+# Checks: landing check, equivalence, scan and X simulations, sign-off
+
+include tools/checks.mk
+
+.PHONY: ci equiv scan-sim xcheck xcheck-rtl xcheck-netlist signoff early
+
+# Rerun the checked stages when the checks change
+$(BUILD)/gpl/inputs $(BUILD)/place/inputs: flow/checks.tcl
+
+# Write a stage's netlist from its database, whole and without scan outputs
+$(BUILD)/netlist/place.v $(BUILD)/netlist/place_functional.v &: $(BUILD)/place/cpcal.odb flow/netlist.tcl
+	@mkdir -p $(BUILD)/netlist
+	STAGE=place $(LAYOUT) flow/netlist.tcl > $(BUILD)/netlist/place.log 2>&1
+$(BUILD)/netlist/final.v $(BUILD)/netlist/final_functional.v &: $(BUILD)/final/cpcal.odb flow/netlist.tcl
+	@mkdir -p $(BUILD)/netlist
+	STAGE=final $(LAYOUT) flow/netlist.tcl > $(BUILD)/netlist/final.log 2>&1
+
+equiv: $(BUILD)/equiv/pass
+
+# Shift a pattern through every chain of a stage's netlist
+SCAN_STAGE ?= place
+SIM_JOBS ?= 4
+scan-sim: $(BUILD)/netlist/$(SCAN_STAGE).v $(BUILD)/stitch/cpcal.odb
+	python3 tb/scan_flush.py $< $(BUILD)/stitch/chains.txt $(BUILD)/scan-sim/$(SCAN_STAGE) --jobs $(SIM_JOBS)
+
+# Watch the control outputs after both resets, from an unknown start
+xcheck: xcheck-rtl xcheck-netlist
+xcheck-rtl:
+	@mkdir -p $(BUILD)/xcheck
+	@echo "xcheck: RTL"
+	@$(XSIM) --top xcheck_tb tb/xcheck_tb.sv $(RTL) $(XSIM_MODELS) > $(BUILD)/xcheck/rtl.log 2>&1; \
+		status=$$?; grep -i '^xcheck:\|^BENCH\|error' $(BUILD)/xcheck/rtl.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/xcheck/rtl.log
+xcheck-netlist: $(BUILD)/synth/cpcal.v
+	@mkdir -p $(BUILD)/xcheck
+	@echo "xcheck: synthesized netlist"
+	@$(XSIM_NETLIST) --top xcheck_tb tb/xcheck_tb.sv $< $(XSIM_MODELS) > $(BUILD)/xcheck/netlist.log 2>&1; \
+		status=$$?; grep -i '^xcheck:\|^BENCH\|error' $(BUILD)/xcheck/netlist.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/xcheck/netlist.log
+
+# Landing check
+# Each step prints as it runs, is logged and timed in $(BUILD)/ci, and stops
+# the check if it fails. The flow runs through placement, since the
+# floorplan check traces the stitched chains.
+CI_LOG = $(BUILD)/ci
+CI_FUNCTION = signoff run signoff/cpcal.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+CI_EARLY = signoff run signoff/cpcal.toml --early $(BUILD)/place/cpcal.def --out $(BUILD)/signoff/ci-early
+define ci_step
+	@echo "ci: $(1) started: $(2)"; \
+	start=$$(date +%s); \
+	{ $(2); echo $$? > $(CI_LOG)/$(1).status; } 2>&1 | tee $(CI_LOG)/$(1).log; \
+	status=$$(cat $(CI_LOG)/$(1).status); \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ "$$status" != 0 ]; then \
+		echo "ci: $(1) FAILED (exit $$status) after $$seconds s, log in $(CI_LOG)/$(1).log"; \
+		printf '%-10s FAIL %5d s\n' $(1) $$seconds >> $(CI_LOG)/times.txt; \
+		cat $(CI_LOG)/times.txt; \
+		exit 1; \
+	fi; \
+	echo "ci: $(1) passed in $$seconds s"; \
+	printf '%-10s pass %5d s\n' $(1) $$seconds >> $(CI_LOG)/times.txt
+endef
+
+ci:
+	@mkdir -p $(BUILD)
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	$(call ci_step,model,python3 -m unittest discover -s model)
+	$(call ci_step,cases,python3 -m unittest discover -s model -k test_cases_current)
+	$(call ci_step,function,$(CI_FUNCTION))
+	$(call ci_step,flow,$(MAKE) --no-print-directory place || { tail -n 20 $$(ls -t $(BUILD)/*/*.log | head -n 1); exit 1; })
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,early,$(CI_EARLY))
+	$(call ci_step,floorplan,python3 flow/check_floorplan.py $(BUILD)/place/cpcal.def flow/config.tcl)
+	@echo "ci: every step passed"
+	@cat $(CI_LOG)/times.txt
+
+# Whole sign-off on the final layout, then the project's own checks on it
+# Every part runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/synth/cpcal.v
+	@status=0; \
+	signoff run signoff/cpcal.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	python3 flow/check_floorplan.py $(BUILD)/final/cpcal.def flow/config.tcl || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: a part failed"; fi; \
+	exit $$status
+
+# Constraints and taps of the placed layout
+early: $(BUILD)/place/cpcal.odb
+	signoff run signoff/cpcal.toml --early $(BUILD)/place/cpcal.def
