@@ -153,9 +153,11 @@ xcheck-netlist: $(BUILD)/synth/cpcal.v
 # floorplan check traces the stitched chains.
 CI_LOG = $(BUILD)/ci
 CI_FUNCTION = signoff run signoff/cpcal.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+CI_FLOW = $(MAKE) --no-print-directory place || \
+	{ tail -n 20 $$(ls -t $(foreach stage,synth $(STAGES),$(BUILD)/$(stage)/*.log) 2>/dev/null | head -n 1); false; }
 CI_EARLY = signoff run signoff/cpcal.toml --early $(BUILD)/place/cpcal.def --out $(BUILD)/signoff/ci-early
 define ci_step
-	@echo "ci: $(1) started: $(2)"; \
+	@echo "ci: $(1) started"; \
 	start=$$(date +%s); \
 	{ $(2); echo $$? > $(CI_LOG)/$(1).status; } 2>&1 | tee $(CI_LOG)/$(1).log; \
 	status=$$(cat $(CI_LOG)/$(1).status); \
@@ -177,7 +179,7 @@ ci:
 	$(call ci_step,model,python3 -m unittest discover -s model)
 	$(call ci_step,cases,python3 -m unittest discover -s model -k test_cases_current)
 	$(call ci_step,function,$(CI_FUNCTION))
-	$(call ci_step,flow,$(MAKE) --no-print-directory place || { tail -n 20 $$(ls -t $(BUILD)/*/*.log | head -n 1); exit 1; })
+	$(call ci_step,flow,$(CI_FLOW))
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,early,$(CI_EARLY))
 	$(call ci_step,floorplan,python3 flow/check_floorplan.py $(BUILD)/place/cpcal.def flow/config.tcl)
