@@ -259,6 +259,44 @@ proc read_extracted {folder} {
     }
 }
 
+# Route in detail, then cure the antenna faults that the router left and
+# route again
+proc route_in_detail {stage} {
+    detailed_route -output_drc $::build/$stage/drc_route.rpt -verbose 1
+    for {set round 1} {$round <= $::antenna_rounds} {incr round} {
+        set faults [check_antennas -report_file $::build/$stage/antenna.rpt]
+        puts "$stage: antenna round $round, $faults nets over the ratio"
+        if {$faults == 0} {
+            break
+        }
+        repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+        global_connect
+        detailed_route -output_drc $::build/$stage/drc_route.rpt -verbose 1
+    }
+}
+
+# Check the wiring with the router's own rules and count the markers
+proc check_routing {stage} {
+    drt::check_drc -output_file $::build/$stage/drc.rpt
+    set file [open $::build/$stage/drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+    puts "$stage: $markers markers left by the router's check"
+    return $markers
+}
+
+# Report timing, clocks and limits on extracted wires
+proc report_routed {stage} {
+    read_extracted $::build/$stage/spef
+    report_design_area
+    report_corners
+    report_clock_slew $::clock_slew_limit
+    report_port_skew $::port_skew_limit
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $::build/$stage/timing.txt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $::build/$stage/hold.txt
+}
+
 # Save a stage's checkpoint
 proc save_stage {stage} {
     file mkdir $::build/$stage

@@ -86,28 +86,7 @@ puts "eco: [dict size $touched] nets unrouted"
 # Route the changes
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 set_thread_count $route_threads
-detailed_route -output_drc $build/eco/drc_route.rpt -verbose 1
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set faults [check_antennas -report_file $build/eco/antenna.rpt]
-    puts "eco: antenna round $round, $faults nets over the ratio"
-    if {$faults == 0} {
-        break
-    }
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    global_connect
-    detailed_route -output_drc $build/eco/drc_route.rpt -verbose 1
-}
-drt::check_drc -output_file $build/eco/drc.rpt
-set markers [llength [regexp -all -inline {violation type:} [read [open $build/eco/drc.rpt]]]]
-puts "eco: $markers markers left by the router's check"
+route_in_detail eco
+check_routing eco
 save_stage eco
-
-# Time the repaired design
-read_extracted $build/eco/spef
-report_design_area
-report_corners
-report_clock_slew $clock_slew_limit
-report_port_skew $port_skew_limit
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $build/eco/timing.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} > $build/eco/hold.txt
+report_routed eco

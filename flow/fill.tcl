@@ -11,9 +11,7 @@ global_connect
 check_placement
 
 # Check that the fill left the wiring clean
-drt::check_drc -output_file $build/final/drc.rpt
-set markers [llength [regexp -all -inline {violation type:} [read [open $build/final/drc.rpt]]]]
-puts "fill: $markers markers left by the router's check"
+check_routing final
 report_design_area
 save_stage final
 

@@ -1,6 +1,4 @@
 # cpcal GDS stream
-#
-# Run as: klayout -zz -r flow/gds.py -rd design=DEF -rd views=LIST -rd out=GDS
 
 import pya
 
