@@ -135,6 +135,7 @@ set layer_map $platform/sg13g2.map
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 set route_threads 8
+set congestion_limit 100
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 
@@ -256,6 +257,19 @@ proc read_extracted {folder} {
         puts -nonewline $file $scaled
         close $file
         read_spef -corner $corner $folder/$corner.spef
+    }
+}
+
+# Stop when global routing leaves many gcell edges over the adjusted capacity
+# The router then borrows the room that the adjustments keep for detailed
+# routing and reports no overflow of its own, so the edges are counted here.
+proc check_congestion {report} {
+    set file [open $report]
+    set edges [regexp -all {violation type: \S+ congestion} [read $file]]
+    close $file
+    puts "congestion: $edges gcell edges over the adjusted capacity, limit $::congestion_limit"
+    if {$edges > $::congestion_limit} {
+        error "congestion: global routing overflows, see $report"
     }
 }
 

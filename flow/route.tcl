@@ -16,6 +16,7 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
+check_congestion $build/route/congestion.rpt
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
@@ -27,6 +28,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+check_congestion $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners
 
