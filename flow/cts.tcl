@@ -12,16 +12,14 @@ set_dont_use $barred_cells
 # Take the memory clock pins off the tree
 # The tree builder would give the memories a shallow tree of their own. They
 # are hung on the register tree once it stands, ahead of their read registers.
-set memory_clocks {}
+set memories {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories [$inst getName]
+        [$inst findITerm A_CLK] disconnect
     }
-    set iterm [$inst findITerm A_CLK]
-    dict set memory_clocks [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
 }
-puts "cts: [dict size $memory_clocks] memory clock pins taken off"
+puts "cts: [llength $memories] memory clock pins taken off"
 
 # Build the trees
 # The tree builder finds its own buffer spacing here. Leaves take at most
@@ -31,7 +29,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $build/cts/tree.txt
 
-# Find the register clock pins fed by a net
+# Count the input pins of a net, and find the clock net of a register
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -54,7 +52,7 @@ proc clock_net_of {inst} {
 # The pin goes on the net ahead of the leaf buffer that clocks the most read
 # registers, so the memory is clocked one buffer before them. Where that net
 # is full, the leaf net itself takes it.
-foreach {name net_name} $memory_clocks {
+foreach name $memories {
     set inst [$block findInst $name]
     set leaves {}
     foreach iterm [$inst getITerms] {
