@@ -49,7 +49,8 @@
                  "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7",
                  "+test=cases +cases=dr1,fade,extreme_min +seed=8",
                  "+test=cases +cases=dr2,extreme_max +seed=9",
-                 "+test=cases +cases=leakage,walsh +seed=10"]
+                 "+test=cases +cases=leakage,walsh +seed=10",
+                 "+test=traffic +seed=11"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cpcal_model.py",

@@ -207,6 +207,7 @@ module cpcal_tb;
       "resets_both": test_resets_both();
       "swap":        test_swap();
       "stall":       test_stall();
+      "traffic":     test_traffic();
       "cases":       test_cases();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

@@ -38,6 +38,7 @@
   bit          words_enabled;
   bit          hold_words;
   bit          hold_pass_open;
+  bit          stop_pass_open;
   bit          word_check;
   bit          solve_limit;
   bit          check_dump_slot;
@@ -70,6 +71,7 @@
     words_enabled = 1'b0;
     hold_words = 1'b0;
     hold_pass_open = 1'b0;
+    stop_pass_open = 1'b0;
     word_pos = 0;
     pass_count = 0;
     pass_base = 0;
@@ -114,6 +116,7 @@
           stop_acked = 1'b0;
         end
         words_enabled = 1'b0;
+        stop_pass_open = word_pos != 0;
       end
       if (data[2] && data[0] && enable_model && swap_stage == 0) begin
         swap_stage = 1;
@@ -272,7 +275,7 @@
     logic [31:0] expected;
     chain = word_pos >> 2;
     pass = pass_count;
-    if (!words_enabled && !(hold_words && hold_pass_open && word_pos != 0))
+    if (!words_enabled && !(hold_words && hold_pass_open && word_pos != 0) && !(stop_pass_open && word_pos != 0))
       fail($sformatf("correction word (chain %0d word %0d) while ENABLE is 0", corr_chain, corr_word));
     else if (hold_words && !(hold_pass_open && word_pos != 0))
       fail($sformatf("correction word (chain %0d word %0d) while HOLD is set", corr_chain, corr_word));
@@ -305,10 +308,13 @@
           solve_max = span;
         if (solve_limit && span > SOLVE_MAX)
           fail($sformatf("pass %0d took %0d cycles from the segment end, limit %0d", pass, span, SOLVE_MAX));
+      end else begin
+        note($sformatf("pass %0d complete, corr_ready was low during it", pass));
       end
       word_pos = 0;
       pass_count = pass_count + 1;
       hold_pass_open = 1'b0;
+      stop_pass_open = 1'b0;
     end else begin
       word_pos = word_pos + 1;
     end

@@ -954,6 +954,93 @@
     check_status(0, 0);
   endtask
 
+  // traffic: random corr_ready and random register accesses over every range while
+  // the case runs; ENABLE falls in the middle of the last pass, which completes
+  task automatic test_traffic();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int unsigned bound;
+    int          index;
+    int          pass;
+    int          count;
+    int          choice;
+
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+    start_case(1'b1);
+    ready_mode = 2;
+    host_jitter = 1'b1;
+    bound = int'((SEGMENT + loop_delay + 100) * period_ns / 20.0) + 8;
+    host_timeout = bound;
+    count = 0;
+    while (pass_count < case_passes - 1 || word_pos < 20) begin
+      // memory reads wait for the engine, so the last pass sees register accesses only
+      count++;
+      choice = int'(rand32() % 8);
+      if (pass_count >= case_passes - 1 && (choice == 3 || choice == 5 || choice == 6))
+        choice = 0;
+      case (choice)
+        0: reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL");
+        1: reg_expect(ADDR_STATUS, status_model(), 32'hFF00_00CF, "STATUS");
+        2: begin
+          if (rand32() % 2 == 1)
+            reg_expect(ADDR_AREF, {16'h0, case_aref}, 32'hFFFF_FFFF, "A_REF");
+          else
+            reg_expect(ADDR_AMIN, {16'h0, case_amin}, 32'hFFFF_FFFF, "A_MIN");
+        end
+        3: begin
+          index = rand_range(0, 767);
+          reg_expect(12'(256 + index), table_mem[index], 32'hFFFF_FFFF, "table word");
+        end
+        4: begin
+          index = rand_range(0, 255);
+          if (rand32() % 2 == 1 || !seq_known[(1 - cor_set) * 256 + index])
+            reg_write(12'(index), rand32());
+          else
+            reg_expect(12'(index), seq_shadow[(1 - cor_set) * 256 + index], 32'hFFFF_FFFF, "free set word");
+        end
+        5: begin
+          index = rand_range(0, 2 * 16 * lags - 1);
+          if (pass_count > 0)
+            reg_expect(12'(32'h400 + index), avg_mem[index], 32'hFFFF_FFFF, "average word");
+        end
+        6: begin
+          index = rand_range(0, 63);
+          pass = pass_count;
+          reg_read(12'(32'h480 + 2 * index), data);
+          if (pass >= 1 && pass_count < case_passes) begin
+            bit found;
+            found = 1'b0;
+            for (int p = pass - 1; p <= pass_count; p++)
+              if (data === words_mem[p * 64 + index])
+                found = 1'b1;
+            if (!found)
+              fail($sformatf("results word %0d reads 0x%08h, which no pass from %0d to %0d wrote", index, data,
+                             pass - 1, pass_count));
+          end
+        end
+        default: begin
+          reg_read(ADDR_VERSION, data);
+          expected = {20'h0, 4'(lags), 8'h01};
+          if (data !== expected)
+            fail($sformatf("VERSION reads 0x%08h during traffic", data));
+        end
+      endcase
+    end
+    note($sformatf("%0d register accesses during the case", count));
+
+    // ENABLE cleared in mid-pass
+    stop_engine();
+    wait_passes(case_passes);
+    ready_mode = 0;
+    host_jitter = 1'b0;
+    if (dumps != pass_count - pass_base)
+      fail($sformatf("%0d dumps but %0d passes", dumps, pass_count - pass_base));
+    check_memories();
+    check_status(0, 0);
+  endtask
+
   // stall: corr_ready low for several segments while the port reads every range
   task automatic test_stall();
     logic [31:0] data;
