@@ -4,10 +4,15 @@ include = "signoff/cpcal.limits.toml"
 design = "design.json"
 patience = 3
 
+# A copy of a finished layout can be judged with -D layout=FOLDER
+[vars]
+netlist = "build/synth"
+layout = "build/final"
+
 [files]
-synth = "build/synth/cpcal.v"
-def = "build/final/cpcal.def"
-gds = "build/final/cpcal.gds"
+synth = "$netlist/cpcal.v"
+def = "$layout/cpcal.def"
+gds = "$layout/cpcal.gds"
 
 [[mode]]
 name = "func"
