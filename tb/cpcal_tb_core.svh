@@ -50,6 +50,7 @@
   int          solve_max;
   int          weak_seen;
   int          ready_mode;
+  int          ready_percent;
   bit          prev_valid;
   bit          prev_ready;
   logic [3:0]  prev_chain;
@@ -365,7 +366,7 @@
       end
 
       // correction bus
-      ready = ready_mode == 0 ? 1'b1 : ready_mode == 1 ? 1'b0 : rand32() % 2 == 1;
+      ready = ready_mode == 0 ? 1'b1 : ready_mode == 1 ? 1'b0 : int'(rand32() % 100) < ready_percent;
       if (!ready)
         ready_low_cyc = cyc;
       if (core_age > 0 && corr_valid === 1'bx)

@@ -20,6 +20,7 @@
     core_checks_on = 1'b0;
     core_age = 0;
     ready_mode = 0;
+    ready_percent = 50;
     word_check = 1'b1;
     solve_limit = 1'b0;
     check_dump_slot = 1'b0;
@@ -1132,7 +1133,9 @@
     host_timeout = bound;
 
     // words resume, then a pass with random ready
+    // a pass with corr_ready mostly low fills the queue at many points of the pass
     wait_passes(pass + 2);
+    ready_percent = 15;
     ready_mode = 2;
     wait_passes(pass + 3);
     ready_mode = 0;
