@@ -119,8 +119,10 @@ def read_def(path):
                     entry.update(placed=True, x=float(record[index + 2]), y=float(record[index + 3]))
             design["pins"][name] = entry
         elif section == "NETS":
+            # Connections come before the first '+'; routed wires follow it
+            cut = record.index("+") if "+" in record else len(record)
             members = []
-            for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(record)):
+            for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(record[:cut])):
                 members.append((match.group(1).replace("\\", ""), match.group(2)))
             design["nets"][name] = members
     return design
@@ -167,6 +169,8 @@ def main():
         if not component["placed"]:
             unplaced += 1
         area = cell["size"][0] * cell["size"][1]
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
         if cell["block"]:
             macro_area += area
         else:
@@ -287,27 +291,28 @@ def main():
         return None
 
     def next_in_chain(net):
+        # Follow buffers, hold delays and inverter pairs that repair put in
         seen = set()
-        queue = [net]
+        queue = [(net, 0)]
         while queue:
-            net = queue.pop(0)
+            net, parity = queue.pop(0)
             if net in seen:
                 continue
             seen.add(net)
             for name, pin in design["nets"][net]:
-                if name == "PIN" and pin.startswith("scan_out"):
+                if parity == 0 and name == "PIN" and pin.startswith("scan_out"):
                     return ("port", pin)
-                if name != "PIN" and pin == "SCD" and is_scan(name):
+                if parity == 0 and name != "PIN" and pin == "SCD" and is_scan(name):
                     return ("flop", name)
             for name, pin in design["nets"][net]:
                 if name == "PIN" or direction(name, pin) != "INPUT" or is_scan(name):
                     continue
                 master = components[name]["master"]
-                if "buf" in master or "dlygate" in master:
+                if "buf" in master or "dlygate" in master or "_inv_" in master:
                     outputs = [p for p, kind in cells[master]["pins"].items() if kind == "OUTPUT"]
                     out = pin_net.get((name, outputs[0])) if outputs else None
                     if out:
-                        queue.append(out)
+                        queue.append((out, parity ^ ("_inv_" in master)))
         return None
 
     sync_patterns = tcl_words(settings["sync_first_stages"])

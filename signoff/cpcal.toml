@@ -133,13 +133,19 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through reset synchronisers"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses both reset synchronisers and the tester holds the resets inactive"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_port.*req*", "u_regs.*ack*"]
+from = ["u_port.req", "u_regs.core_ack"]
 reason = "request and acknowledge levels of the four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_port.*", "u_regs.*"]
+from = ["u_port.req_we", "u_port.req_addr", "u_port.req_wdata", "u_regs.core_rdata"]
 reason = "address, write data, direction and read data are held while the other side samples them"
 
 [decks]
