@@ -111,10 +111,18 @@ set port_skew_limit 0.5
 # Crowding Metal2 slows detailed routing most, so global routing leaves
 # room there and on Metal1, which holds the cell pins and rails.
 set signal_layers Metal1-Metal5
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_limit 100
+set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 
 # Fill
 # Plain fill cells only, because the decap cells break Metal1 spacing (M1.b).
@@ -130,14 +138,6 @@ foreach master $macro_masters {
     lappend cell_gds $gds
 }
 set layer_map $platform/sg13g2.map
-
-# ECO
-set eco_setup_margin 0.02
-set eco_hold_margin 0.03
-set route_threads 8
-set congestion_limit 100
-set pin_layer_vertical Metal2
-set pin_layer_horizontal Metal3
 
 # Scan
 set scan_master sg13g2_sdfrbpq_1
