@@ -351,9 +351,9 @@
                        beam_out[63:0], beam_hist[(cyc - 2) % 4][63:0]));
       end
 
-      // scan is idle in functional mode
-      if (scan_out !== 9'h0)
-        fail($sformatf("scan_out is 0x%03h in functional mode", scan_out));
+      // scan_out is left unchecked here: once the chains are stitched it
+      // shows the last flop of each chain, which the interface defines in
+      // shift mode only.
 
       // outputs held in reset
       if (core_age == 0) begin
