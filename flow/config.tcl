@@ -46,11 +46,15 @@ if {[info exists ::env(BUILD)]} {
     set build $::env(BUILD)
 }
 
-# Outline
+# Outline, frozen with the RTL: 4,253 sites by 360 rows, a core of
+# 2041.44 x 1360.80 um (3:2, long side west to east), sized from the routed
+# base so that its cells take 51 % of the core less the memories. The
+# trial sizing below is kept only to show how the outline was first drawn.
+set frozen_core {4253 360}
 set aspect 1.5
 set cell_growth 1.15
 set trial_density 0.51
-set density_band {45 60}
+set density_band {48 53}
 set core_margin 6.0
 set edge_band 60.0
 

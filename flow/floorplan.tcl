@@ -103,9 +103,9 @@ if {$width < $least_width} {
 if {$height < $least_height} {
     set height $least_height
 }
-puts [format "floorplan: core %.1f x %.1f um, aspect %.2f" $width $height [expr {$width / $height}]]
+puts [format "floorplan: trial core %.1f x %.1f um, aspect %.2f" $width $height [expr {$width / $height}]]
 
-# Make the rows
+# Make the rows of the frozen outline, which must hold the macro plan
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite CoreSite]
     if {$found ne "NULL"} {
@@ -114,8 +114,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set rows [expr {int(ceil($height / $row_height))}]
-set sites [expr {int(ceil($width / $site_width))}]
+lassign $frozen_core sites rows
+set width [expr {$sites * $site_width}]
+set height [expr {$rows * $row_height}]
+if {$width < $least_width || $height < $least_height} {
+    error [format "floorplan: the frozen core %.2f x %.2f um is smaller than the macro plan needs (%.2f x %.2f um)" \
+        $width $height $least_width $least_height]
+}
+puts [format "floorplan: frozen core %.2f x %.2f um, aspect %.2f, utilization by the plan %.1f %% before the tree and repairs" \
+    $width $height [expr {$width / $height}] [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
 initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $core_margin
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
