@@ -186,11 +186,24 @@ ci:
 	@echo "ci: every step passed"
 	@cat $(CI_LOG)/times.txt
 
+# Supply feed points of the IR-drop analysis, taken from the final DEF
+# 'make feeds' rewrites the committed file; sign-off stops if it is stale.
+FEEDS := signoff/cpcal_feeds.toml
+.PHONY: feeds feeds-current
+feeds: $(BUILD)/final/cpcal.odb flow/feed_points.py
+	python3 flow/feed_points.py $(BUILD)/final/cpcal.def $(FEEDS)
+feeds-current: $(BUILD)/final/cpcal.odb flow/feed_points.py
+	@python3 flow/feed_points.py $(BUILD)/final/cpcal.def $(BUILD)/final/feeds.toml
+	@cmp -s $(BUILD)/final/feeds.toml $(FEEDS) || { echo "feeds: $(FEEDS) differs from the final layout's straps, run make feeds"; false; }
+
 # Whole sign-off on the final layout, then the project's own checks on it
-# Every part runs, and the target fails if any of them failed.
+# Every part runs, and the target fails if any of them failed. RECORD=1
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(RECORD),--record)
 signoff: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/synth/cpcal.v
 	@status=0; \
-	signoff run signoff/cpcal.toml || status=1; \
+	$(MAKE) --no-print-directory feeds-current || status=1; \
+	signoff run signoff/cpcal.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 flow/check_floorplan.py $(BUILD)/final/cpcal.def flow/config.tcl || status=1; \

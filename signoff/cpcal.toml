@@ -1,6 +1,6 @@
 # Coupler-path calibration estimator, base revision
 
-include = "signoff/cpcal.limits.toml"
+include = ["signoff/cpcal.limits.toml", "signoff/cpcal_feeds.toml"]
 design = "design.json"
 patience = 3
 
