@@ -152,7 +152,7 @@ xcheck-netlist: $(BUILD)/synth/cpcal.v
 # the check if it fails. The flow runs through placement, since the
 # floorplan check traces the stitched chains.
 CI_LOG = $(BUILD)/ci
-CI_FUNCTION = signoff run signoff/cpcal.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+CI_FUNCTION = signoff run signoff/cpcal.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 CI_FLOW = $(MAKE) --no-print-directory place || \
 	{ tail -n 20 $$(ls -t $(foreach stage,synth $(STAGES),$(BUILD)/$(stage)/*.log) 2>/dev/null | head -n 1); false; }
 CI_EARLY = signoff run signoff/cpcal.toml --early $(BUILD)/place/cpcal.def --out $(BUILD)/signoff/ci-early

@@ -24,6 +24,12 @@ puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     puts "eco: nothing to repair"
     file copy -force $build/route/cpcal.odb $build/route/cpcal.def $build/eco
+
+    # Date the copies now, since a copy keeps the routed files' older time
+    # and make would then run this stage again each time
+    set now [clock seconds]
+    file mtime $build/eco/cpcal.odb $now
+    file mtime $build/eco/cpcal.def $now
     exit
 }
 
