@@ -17,6 +17,11 @@ set picture $build/$stage/layout.png
 save_image -resolution 1.0 $picture
 puts "picture: wrote $picture"
 
+# Draw a small copy for the documents
+set small $build/$stage/layout_small.png
+save_image -resolution 3.0 $small
+puts "picture: wrote $small"
+
 # Add up standard-cell area in square bins of the core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
