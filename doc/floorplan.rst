@@ -6,8 +6,9 @@ from the west edge to the east edge, the coupled sum enters on the west, the
 chip bus and the correction bus leave on the north, and the register port and
 the test pins are on the south. The correlator bank fills the west part
 around the sequence memories, and the solve and result logic sits in the east
-part between the table, average and result memories. The trial outline at
-``LAGS`` = 3 is about 1,780 x 1,190 um.
+part between the table, average and result memories. The outline is frozen
+with the RTL at a die of 2,053.44 x 1,372.80 um (2,818,962 um2), with a core
+of 2,041.44 x 1,360.80 um inside a 6 um margin.
 
 Memories
 --------
@@ -55,24 +56,52 @@ trial outline                       1,780 x 1,190 um     1,630 x 1,090 um
 ==================================  ===================  ===================
 
 The outline is drawn for the ``LAGS`` value that the first synthesis picks.
-The measured figures replace the trial ones in this table:
+The measured figures (``LAGS`` = 2 chosen, counted at commit f1f4fa5) are:
 
 ==================================  ======================================
 figure                              measured
 ==================================  ======================================
-placed standard cells, LAGS = 3     to be filled from the first synthesis
-placed standard cells, LAGS = 2     to be filled from the first synthesis
-LAGS chosen                         to be filled from the first synthesis
-standard-cell area with buffers     to be filled from the first synthesis
-correlator bank cell area           to be filled from the first synthesis
-result unit cell area               to be filled from the first synthesis
-solver and average unit cell area   to be filled from the first synthesis
-outline                             to be filled from the first synthesis
+placed standard cells, LAGS = 3     75,351
+placed standard cells, LAGS = 2     70,834
+LAGS chosen                         2
+standard-cell area, synthesized     1,005,314 um2
+standard-cell area, routed          1,245,549 um2 (73,559 cells)
+correlator bank cell area           282,707 um2 synthesized
+result unit cell area               238,198 um2 synthesized
+solver and average unit cell area   380,445 um2 synthesized
 ==================================  ======================================
 
-At RTL freeze the outline is set again from the routed base revision, so
-that the placed standard-cell area over ``A_core - A_macro`` is 51 %. The
-final drop adds about 8 % more logic in the same outline and lands near 55 %.
+The synthesized cells are 2.3 times the plan's estimate, mostly in the solver
+and result unit, whose complex multipliers and interpolators the estimate
+counted too narrow. Scan, the clock tree and repair then add 24 % to the
+synthesized area.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and the outline with it. The outline was set from the
+routed base so that its cells take 51 % of the core less the memories:
+
+==================================  ======================================
+figure                              value
+==================================  ======================================
+die                                 2,053.44 x 1,372.80 um, 2,818,962 um2
+core                                2,041.44 x 1,360.80 um, 2,777,992 um2
+rows and sites                      360 rows of 4,253 sites
+aspect ratio                        1.50, long side west to east
+utilization, placed                 49.5 %
+utilization, routed                 51.3 %
+==================================  ======================================
+
+The core size is set in ``flow/config.tcl`` (``frozen_core``), and the
+floorplan stage stops if the macro plan no longer fits it. The final drop
+adds about 8 % more logic in the same outline and lands near 55 %. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test.
+
+The placed density map (``doc/density.png``, 20 um bins, memories grey)
+shows the correlator bank, the result unit and the sequence channel below
+90 % in every bin.
 
 Sizing LAGS
 ~~~~~~~~~~~

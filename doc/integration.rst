@@ -34,7 +34,10 @@ Run the chip's TopMetal2 straps west to east across the block and land them
 on every TopMetal1 pin they cross.
 
 The block's IR-drop figure assumes a TopMetal2 pitch of 100 um or less for
-each supply. The block holds its static drop within 3 % on each rail from
+each supply. The analysis feeds VDD at 50 um from the die's south edge and
+every 100 um above, and VSS 50 um further north, at each TopMetal1 pin that
+such a strap crosses (``flow/feed_points.py`` writes the points from the
+final DEF). The block holds its static drop within 3 % on each rail from
 those feed points down to the cells. Drops add through the hierarchy, so the
 3 % is the block's share of the chip's budget, and your grid down to the
 TopMetal1 pins must fit in what is left. With a chip budget of 5 %, for
