@@ -1,0 +1,25 @@
+Layout runs
+===========
+
+Each row is one run of the flow that decided something, with the commit that
+the layout was built from. Slack is sign-off's where sign-off ran, else the
+flow's. Overflow counts global-route gcell edges over the adjusted capacity
+at the end of global routing (none over the real capacity in any run).
+Utilization is the plan's: standard-cell area over the core less the
+memories.
+
+=====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
+run    record                                 commit    WNS slow   TNS    hold fast  overflow  DRC    cell area    util.
+=====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
+1      First routed layout                    12b1c96   +0.952 ns  0      +0.100 ns  10        0      1.240 mm2    54.6 %
+2      DRC and LVS of the first routed        12b1c96   \-         \-     \-         \-        0      1.240 mm2    54.6 %
+       layout
+3      Routed layout on the current           d8336c0   +0.812 ns  0      +0.086 ns  16        0      1.239 mm2    54.5 %
+       placement
+4      Choice of LAGS (placed, LAGS = 2)      f1f4fa5   +0.25 ns   0      \-         \-        \-     1.202 mm2    49.5 %
+5      Sign-off on the frozen outline         f1f4fa5   +0.776 ns  0      +0.062 ns  7         0      1.246 mm2    51.3 %
+=====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
+
+Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
+scan flops, 5 % OCV and 220 ps of uncertainty); its ``LAGS`` = 3 twin placed
+75,351 cells at -0.20 ns.
