@@ -61,5 +61,14 @@ buffers and ties. The plan's cell estimate left out the width of the
 solver's complex multiplier and interpolators and the scan flops' area, and
 the outline was drawn again from the synthesized area instead.
 
+The worst placed paths at ``LAGS`` = 2 (slow corner, ideal clocks, scan
+flops, 5 % OCV and 220 ps of uncertainty, from ``build/place/timing.txt``):
+
+.. code-block:: text
+
+   u_resu.u_cordic.y_pipe[79]   -> u_resu.u_cordic.x_pipe[99]      +0.25 ns
+   u_solver.u_xmul.ii_low[11]   -> u_solver.u_xmul.p_i[36]         +0.31 ns
+   u_solver.rc_q[10]            -> u_solver.u_xmul.qq_high[25]     +0.34 ns
+
 The ``LAGS`` = 3 placement also misses the clock by 0.20 ns at the slow
 corner and is 54 % utilized in the frozen outline, above its band.
