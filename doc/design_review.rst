@@ -14,9 +14,8 @@ of the plan wrong without changing what the block does.
 
 A "model test" is a unit test of the reference model, a "bench run" is a
 run of the testbench by its test name, and a bench case is one of the cases
-under ``tests/cases`` run by the bench. The model tests are written. The
-bench runs and the layout run are being written and are marked planned.
-DR-5 belongs to the final drop, which is not built yet.
+under ``tests/cases`` run by the bench. A layout run is a record in
+``runs/``. DR-5 belongs to the final drop, which is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +34,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - The coupler path is stated to be measured without the correction, and
        delta becomes a smoothed measurement,
        delta += 2^-LOOP_SHIFT (-D - delta), clamped.
-     - model test test_dr1_two_samples, planned: bench case dr1
+     - model test test_dr1_two_samples, bench case dr1
    * - DR-2
      - A chain at delta = 0.5 sees T_jj = 0.75 of its peak. The sweep never
        divides by a chain's own response, so its gain is 2.5 dB high and
@@ -43,7 +42,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - serious
      - Each sweep step multiplies by the reciprocal of R_ii, computed from
        the diagonal on the shared divider.
-     - model test test_dr2_amplitude, planned: bench case dr2
+     - model test test_dr2_amplitude, bench case dr2
    * - DR-3
      - A Walsh-like pair (T = 0.25, 0, 0.25) at delta = 0.5 has a true
        leakage of 0.125. Quadratic interpolation gives 0.0625.
@@ -58,8 +57,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - serious
      - The tables stay single-reference correlations, and the LAGS = 2 solve
        builds the mean reference's coefficient from them with interp2.
-     - model test test_dr4_lags2_alone, planned: bench run workload at
-       LAGS = 2
+     - model test test_dr4_lags2_alone, bench run workload (LAGS = 2)
    * - DR-5
      - In the final drop the outlier gate compares each dump with an average
        SRAM that holds random data after power-up, so the first load can be
@@ -78,7 +76,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - SWAP stays pending until the correlators' boundary, sequence writes
        wait for it, and SWAP sets HOLD. Table accesses wait for the end of
        the result phase.
-     - planned: bench run swap
+     - bench run swap
    * - DR-7
      - A reset of one side during a register access gives a wrong or stray
        acknowledge.
@@ -87,21 +85,21 @@ DR-5 belongs to the final drop, which is not built yet.
        access only while the request is high and drops an unperformed access
        when it falls. The clk_reg acknowledge synchroniser is cleared by
        either reset.
-     - planned: bench runs reset_core, reset_reg and resets_both
+     - bench runs reset_core, reset_reg and resets_both
    * - DR-8
      - With corr_ready low for 10 segments the register port cannot reach
        STATUS or CTRL for about 150 us.
      - serious
      - While the result pass waits on a full queue, the register port is
        granted u_avg and u_result. An access waits at most one segment.
-     - planned: bench run stall
+     - bench runs stall and traffic
    * - DR-9
      - Zero amplitude, or zero early-plus-late, drives the gain and the delay
        to their limits.
      - serious
      - The divider flags and saturates. Below A_MIN the chain keeps its delay
        and gain, word 3 carries WEAK, and STATUS counts it.
-     - planned: bench cases zero and muted
+     - bench cases zero, zero_nomin and muted
    * - DR-10
      - An asynchronous core reset clears the SRAM address flops before the
        enable and can write a stray word.
@@ -115,28 +113,28 @@ DR-5 belongs to the final drop, which is not built yet.
        586,000 um2.
      - serious
      - The region is sized from the first synthesis, at least 0.8 mm2.
-     - planned: layout run, region density
+     - layout run 5 (placed density map, no 20 um bin over 90 %)
    * - DR-12
      - The result unit has 101,500 to 134,100 um2 of cells for a band of
        131,500 um2.
      - serious
      - The result unit region is at least 0.2 mm2.
-     - planned: layout run, region density
+     - layout run 5 (placed density map)
    * - DR-13
      - 700,000 um2 at 51 % gives 1,607 x 1,071 um, not the 1,650 x 1,100 um
        drawn.
      - minor
      - The trial area is stated for each LAGS value, and the outline is drawn
        for the value that the first synthesis picks.
-     - no test, the outline is derived in :doc:`floorplan` from the first
-       synthesis
+     - no test. The outline is derived in :doc:`floorplan` from the first
+       synthesis (layout run 4), and frozen from the routed base
    * - DR-14
      - Two 40 um halos in a 60 um sequence channel leave no row for the 64
        read registers.
      - minor
      - The channel is 120 um wide, and a halo inside a channel that two
        macros' pins face is at most 10 um.
-     - planned: layout run, region density
+     - layout run 5 (placed density map)
    * - DR-15
      - All delays 0, equal amplitudes, one-chip cross-correlation of 1/16.
        Chain 1 adds 1/32 to chain 0's E and subtracts it from L, so E = 0.531,
@@ -145,7 +143,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - serious
      - The leakage pass removes the other chains' terms from E and L before
        the discriminator.
-     - model test test_leakage_pass
+     - model test test_leakage_pass, bench case leakage
    * - DR-16
      - The loaded bits were cleared at the swap, so the old set's last dump
        reloaded the average and the first valid new-set dump was blended into
@@ -167,7 +165,7 @@ DR-5 belongs to the final drop, which is not built yet.
      - A gain-valid bit per chain. Until the first valid result the chain is
        sent the neutral gain (1.0, 0) with the taps of its current delay, and
        word 3 carries NEUTRAL.
-     - planned: bench cases dr1, zero, muted and fade
+     - bench cases dr1, zero, muted and fade
    * - DR-19
      - A core reset changed the acknowledge asynchronously inside the running
        clk_reg logic. reg_ack and the request flop could sample it
@@ -177,5 +175,5 @@ DR-5 belongs to the final drop, which is not built yet.
      - One clk_reg flop, not cleared by the core reset, samples the
        synchroniser. reg_ack, the request release and the read capture all
        come from that flop.
-     - planned: bench run reset_core for the behaviour. The race itself has
-       no test, because a zero-delay simulation cannot show it.
+     - bench run reset_core for the behaviour. The race itself has no
+       test, because a zero-delay simulation cannot show it.
