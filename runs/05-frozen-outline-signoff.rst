@@ -64,7 +64,9 @@ Not checked
 
 The kit's extra DRC rules and density were not run (``[decks]
 extra_rules`` is false), and the memories are checked only at their edges.
-The stricter antenna deck was not run. The RTL-to-netlist comparison rests
+The kit's antenna deck, made stricter so that a diode no longer excuses a
+net, ran on this GDS outside sign-off (KLayout, 25 minutes on one core) and
+reported none of its 31 rules broken. The RTL-to-netlist comparison rests
 786 of 31,787 compare points (bits of the tap generator's outputs) on 20,000
 random cycles, not on a proof. Five mutants survived (the register port's
 settle constant twice, the acknowledge synchronizer's reset, the divider's
