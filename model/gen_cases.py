@@ -157,10 +157,50 @@ def check_case(case):
 
 
 def build(case, lags):
+    if "seq_next" in case:
+        return build_swap(case, lags)
     fields = cm.ctrl_fields(case["ctrl"])
     skew = case["P"] - fields["loop_delay"]
     engine = cm.run_static(case["seq"], case["amplitudes"], case["delays"], lags, case["ctrl"],
                            case["a_ref"], case["a_min"], case["passes"], skew=skew)
+    return engine
+
+
+def build_swap(case, lags):
+    # Run passes_before passes on the first set. SWAP is written during the
+    # last of them, so the dump at the swap boundary is averaged under HOLD,
+    # the straddling dump clears the loaded bits and the first dump wholly of
+    # the next set loads the averages. Every later pass uses the next set and
+    # its tables.
+    fields = cm.ctrl_fields(case["ctrl"])
+    shift = fields["avg_shift"]
+    skew = case["P"] - fields["loop_delay"]
+    engine = cm.Engine(case["seq"], lags)
+    dumps = cm.correlation_dumps(case["seq"], case["amplitudes"], case["delays"], lags, skew)
+    engine.dump(dumps, shift, first=True)
+    for _ in range(case["passes_before"]):
+        engine.dump(dumps, shift)
+        engine.run_pass(fields["sweeps"], case["a_ref"], case["a_min"], fields["loop_shift"])
+    before = cm.average_memory(engine.average, engine.x, lags)
+
+    engine.dump(dumps, shift)
+    engine.dump(dumps, shift, straddle=True)
+    dumps_next = cm.correlation_dumps(case["seq_next"], case["amplitudes"], case["delays"], lags, skew)
+    engine.dump(dumps_next, shift)
+
+    # No solve has run since the swap, so the LAGS = 2 prompt terms are still
+    # those of the last pass on the first set
+    after = cm.average_memory(engine.average, engine.x, lags)
+    memory = after[:16 * lags + cm.CHAINS] + before[16 * lags + cm.CHAINS:]
+    engine.swap_reads = cm.memory_reads(memory)
+
+    engine.tables_before = engine.tables
+    engine.tables = cm.make_tables(case["seq_next"])
+    for _ in range(case["passes"] - case["passes_before"]):
+        engine.dump(dumps_next, shift)
+        engine.run_pass(fields["sweeps"], case["a_ref"], case["a_min"], fields["loop_shift"])
+    engine.dumps_before = dumps
+    engine.dumps = dumps_next
     return engine
 
 
@@ -175,15 +215,20 @@ def write_case(case, lags, engine, root=ROOT):
     setup[4] = case["passes"]
     setup[5] = case["P"]
     setup[6] = case.get("flags", 1)
+    setup[7] = case.get("passes_before", 0)
     for k in range(cm.CHAINS):
         setup[16 + k] = amplitude_word(case["amplitudes"][k])
         setup[32 + k] = cm.unsigned(case["delays"][k], 32)
     write_hex(os.path.join(folder, "setup.hex"), setup)
     write_hex(os.path.join(folder, "seq.hex"), case["seq"])
-    write_hex(os.path.join(folder, "tables.hex"), cm.table_words(engine.tables))
+    write_hex(os.path.join(folder, "tables.hex"), cm.table_words(getattr(engine, "tables_before", engine.tables)))
     write_hex(os.path.join(folder, "words.hex"), [w for record in engine.passes for w in record["bus"]])
     write_hex(os.path.join(folder, "avg.hex"), engine.average_reads())
     write_hex(os.path.join(folder, "result.hex"), engine.result_reads())
+    if "seq_next" in case:
+        write_hex(os.path.join(folder, "seq_next.hex"), case["seq_next"])
+        write_hex(os.path.join(folder, "tables_next.hex"), cm.table_words(engine.tables))
+        write_hex(os.path.join(folder, "avg_swap.hex"), engine.swap_reads)
 
 
 def control(sweeps=3, avg_shift=4, loop_shift=1, loop_delay=12):
@@ -283,6 +328,25 @@ def case_list():
     delays = [1, -1, 0, 3, 0, -2, 0, 0, 2, 0, 0, -4, 0, 1, 0, 4]
     cases.append(dict(name="walsh", seq=walsh_pair_set(11), amplitudes=amplitudes, delays=delays, P=40,
                       ctrl=control(sweeps=3, loop_shift=1, loop_delay=40), a_ref=3000, a_min=600, passes=5))
+
+    # strong_early and strong_late: one chain near full scale at -4 and +4
+    # samples, so that A and one of a and b exceed 16 bits
+    amplitudes = [(0, 0)] * cm.CHAINS
+    amplitudes[7] = (1400, -600)
+    for name, samples in (("strong_early", -4), ("strong_late", 4)):
+        delays = [0] * cm.CHAINS
+        delays[7] = samples
+        cases.append(dict(name=name, seq=base, amplitudes=amplitudes, delays=delays, P=6,
+                          ctrl=control(sweeps=2, loop_shift=0, loop_delay=6), a_ref=3000, a_min=600, passes=3))
+
+    # swap: two passes on the standard set, then a swap to another set of the
+    # same kind. No chain is late, so the first segment wholly of the next set
+    # carries none of the old set's chips and its dump is exact.
+    amplitudes = scaled(np.random.default_rng(808), cm.CHAINS, 50, 95)
+    delays = [0, -1, -2, 0, -3, 0, -4, -1, 0, 0, -2, 0, -1, -3, 0, -4]
+    cases.append(dict(name="swap", seq=base, seq_next=standard_set(131), amplitudes=amplitudes, delays=delays, P=4,
+                      ctrl=control(sweeps=3, loop_shift=1, loop_delay=4), a_ref=3000, a_min=600, passes=10,
+                      passes_before=2))
     return cases
 
 
@@ -356,6 +420,15 @@ def expect(case, engine):
         assert all(len(record["sweeps"]) == 1 for record in passes), "extreme_min: more than one sweep"
     if name == "leakage":
         assert abs(passes[0]["chains"][0]["D"]) < 328, "leakage: discriminator %d" % passes[0]["chains"][0]["D"]
+    if name in ("strong_early", "strong_late"):
+        side = "a" if name == "strong_early" else "b"
+        assert last[7]["A"] > 65535 and last[7][side] > 65535, "%s: magnitudes within 16 bits" % name
+    if name == "swap":
+        assert not any(weak_ever), "swap: a chain turned weak"
+        lags = len(engine.dumps[0])
+        for k in range(cm.CHAINS):
+            for l in range(lags):
+                assert engine.dumps[k][l] != engine.dumps_before[k][l], "swap: dump %d %d equal in both sets" % (k, l)
 
 
 def generate(root=ROOT, report=print):
