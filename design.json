@@ -48,7 +48,7 @@
                  "+test=stall +seed=6",
                  "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7",
                  "+test=cases +cases=dr1,fade,extreme_min +seed=8",
-                 "+test=cases +cases=dr2,extreme_max +seed=9",
+                 "+test=cases +cases=dr2,extreme_max,strong_early,strong_late +seed=9",
                  "+test=cases +cases=leakage,walsh +seed=10",
                  "+test=traffic +seed=11"]
   },
