@@ -141,6 +141,7 @@ module cpcal_tb;
   int unsigned cyc;
   int unsigned reg_cyc;
   int          half_core_ps;
+  realtime     core_rise_time;
 
   initial begin
     clk_core = 1'b0;
@@ -153,8 +154,10 @@ module cpcal_tb;
     forever begin
       #(half_core_ps * 0.001);
       clk_core = ~clk_core;
-      if (clk_core)
+      if (clk_core) begin
         cyc = cyc + 1;
+        core_rise_time = $realtime;
+      end
     end
   end
 

@@ -46,6 +46,7 @@
   int          pass_count;
   int          pass_base;
   int unsigned pass_dump_cyc;
+  int          pass_end_offset;
   int unsigned ready_low_cyc;
   int          solve_max;
   int          weak_seen;
@@ -302,6 +303,7 @@
     if ((word_pos & 3) == 3 && corr_data[8])
       weak_seen = weak_seen + 1;
     if (word_pos == 63) begin
+      pass_end_offset = int'(cyc) - int'(pass_dump_cyc);
       span = int'(cyc) - (int'(pass_dump_cyc) - 1);
       if (ready_low_cyc < pass_dump_cyc) begin
         note($sformatf("pass %0d: %0d cycles from the last sample to the last word", pass, span));

@@ -92,6 +92,61 @@
     end
   endtask
 
+  // Tell whether the first core edge after the next clk_reg edge comes late,
+  // at least three quarters of a core period after it. An acknowledge raised
+  // at that core edge reaches the synchroniser one clk_reg cycle later.
+  function automatic bit late_core_edge();
+    real period;
+    real next_reg;
+    real next_core;
+    period = 2.0 * half_core_ps * 0.001;
+    next_reg = $realtime + 10.0;
+    next_core = core_rise_time;
+    while (next_core <= next_reg)
+      next_core = next_core + period;
+    return next_core - next_reg >= 0.75 * period;
+  endfunction
+
+  // A read whose request falls after the given number of clk_reg cycles, or
+  // once the core cycle count reaches until_cyc if that is not 0 and the core
+  // edge comes late, unless the acknowledge comes first
+  task automatic reg_withdraw(input logic [11:0] addr, input int cycles, input int unsigned until_cyc,
+                              output bit acked);
+    int unsigned count;
+    acked = 1'b0;
+    @(negedge clk_reg);
+    reg_we = 1'b0;
+    reg_addr = addr;
+    reg_wdata = rand32();
+    reg_req = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk_reg);
+      if (reg_ack) begin
+        acked = 1'b1;
+        break;
+      end
+      if (until_cyc != 0 && cyc >= until_cyc && late_core_edge())
+        break;
+    end
+    if (acked)
+      @(negedge clk_reg);
+
+    // release; the acknowledge must fall or never rise
+    reg_req = 1'b0;
+    reg_we = rand32() % 2 == 1;
+    reg_addr = 12'(rand32());
+    reg_wdata = rand32();
+    count = 0;
+    while (reg_ack) begin
+      @(negedge clk_reg);
+      count = count + 1;
+      if (count > 200) begin
+        fail($sformatf("acknowledge of 0x%03h stays high after the request was withdrawn", addr));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, addr, data, unused);

@@ -697,6 +697,85 @@
     reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL after rst_reg_n");
   endtask
 
+  // The access right after a withdrawn read. A table read takes its data
+  // late enough to show an acknowledge left over from the withdrawn read.
+  task automatic check_after_withdraw(input int choice, input string what);
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    int          index;
+    case (choice)
+      0: begin
+        index = rand_range(0, 767);
+        while (!table_known[index])
+          index = (index + 1) % 768;
+        address = 12'(256 + index);
+        expected = table_shadow[index];
+      end
+      1: begin
+        address = ADDR_AMIN;
+        expected = {16'h0, case_amin};
+      end
+      default: begin
+        address = ADDR_CTRL;
+        expected = ctrl_read_model();
+      end
+    endcase
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("read of 0x%03h right after %s gave 0x%08h, expected 0x%08h", address, what, data, expected));
+  endtask
+
+  // Withdraw reads of every range at each cycle of their wait. The read that
+  // follows at once must return its own register, never the data of the
+  // withdrawn one.
+  task automatic withdraw_sweep(input int length);
+    logic [11:0] address;
+    bit          acked;
+    int          withdrawn;
+    withdrawn = 0;
+    for (int offset = 1; offset <= length; offset++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        case (kind)
+          0: address = 12'(rand_range(0, 255));
+          1: address = 12'(rand_range(256, 1023));
+          2: address = 12'(12'h400 + rand_range(0, 2 * 16 * lags - 1));
+          3: address = 12'(12'h480 + rand_range(0, 127));
+          default: address = ADDR_VERSION;
+        endcase
+        repeat (rand_range(0, 3)) @(negedge clk_reg);
+        reg_withdraw(address, offset, 0, acked);
+        if (!acked)
+          withdrawn++;
+        check_after_withdraw((offset + kind) % 3, $sformatf("a read of 0x%03h withdrawn at cycle %0d", address, offset));
+      end
+    end
+    note($sformatf("%0d reads withdrawn before their acknowledge", withdrawn));
+  endtask
+
+  // Withdraw a table read that waits for the end of a pass in the cycles
+  // around that end, where the table is granted and the read may be performed
+  // just as the request falls. Each trial takes one pass and moves the
+  // withdrawal by one core cycle, to the next clk_reg edge that a core edge
+  // follows late.
+  task automatic withdraw_at_grant(input int trials);
+    int unsigned target;
+    bit          acked;
+    int          withdrawn;
+    withdrawn = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_passes(pass_count + 1);
+      wait_word(56);
+      target = pass_dump_cyc + pass_end_offset + (trial % 14) - 10;
+      reg_withdraw(12'(rand_range(256, 1023)), 1000, target, acked);
+      if (!acked)
+        withdrawn++;
+      check_after_withdraw(0, $sformatf("a table read withdrawn %0d cycles from the end of pass %0d",
+                                                int'(target) - int'(pass_dump_cyc + pass_end_offset), pass_count));
+    end
+    note($sformatf("%0d of %0d table reads withdrawn at the end of a pass", withdrawn, trials));
+  endtask
+
   // Register map after reset
   task automatic check_register_map();
     logic [31:0] data;
@@ -773,6 +852,8 @@
     for (int offset = 0; offset <= length; offset++)
       reg_reset_during(1'b1, offset);
     note("rst_reg_n swept over a write");
+    withdraw_sweep(length + 2);
+    withdraw_at_grant(28);
 
     // stop at the end of a pass
     wait_passes(pass_count + 1);
