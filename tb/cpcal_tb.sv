@@ -76,6 +76,7 @@ module cpcal_tb;
   string       case_base;
   string       case_list;
   int unsigned seed;
+  bit          swap_busy;
   real         period_ns;
   int          lags;
   int          errors;
@@ -96,6 +97,10 @@ module cpcal_tb;
   int          case_passes;
   int          case_flags;
   int          loop_p;
+  logic [31:0] seq_next_mem   [0:255];
+  logic [31:0] table_next_mem [0:767];
+  logic [31:0] avg_swap_mem   [0:127];
+  int          passes_before;
   int          amp_i [0:15];
   int          amp_q [0:15];
   int          delay [0:15];
@@ -198,6 +203,7 @@ module cpcal_tb;
       case_base = "workload";
     if (!$value$plusargs("cases=%s", case_list))
       case_list = "";
+    swap_busy = $test$plusargs("swap_busy");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (rng_state == 0)
       rng_state = 1;

@@ -914,40 +914,72 @@
     end
   endtask
 
-  // swap: set swap under traffic with HOLD and a table rewrite
+  // Second set of the swap case and the averages expected right after the swap
+  task automatic load_swap_files();
+    string folder;
+    bit    ok;
+    folder = $sformatf("tests/cases/%s_l%0d/", case_name, lags);
+    check_file({folder, "seq_next.hex"}, ok);
+    if (ok)
+      check_file({folder, "tables_next.hex"}, ok);
+    if (ok)
+      check_file({folder, "avg_swap.hex"}, ok);
+    if (!ok)
+      finish_run();
+    $readmemh({folder, "seq_next.hex"}, seq_next_mem);
+    $readmemh({folder, "tables_next.hex"}, table_next_mem);
+    $readmemh({folder, "avg_swap.hex"}, avg_swap_mem);
+    passes_before = int'(setup_mem[7]);
+    if (passes_before < 1 || passes_before >= case_passes) begin
+      fail($sformatf("case %s swaps after %0d of %0d passes", case_name, passes_before, case_passes));
+      finish_run();
+    end
+  endtask
+
+  // swap: swap under traffic to a set whose dumps differ in every word, with
+  // HOLD, the table rewrite and the swaps that complete at once
   task automatic test_swap();
-    int          rotation;
+    logic [31:0] data;
     int          stage_at_request;
     int unsigned request_cyc;
     int unsigned resume_after;
     int unsigned hold_boundary;
     int unsigned hold_dump;
     int          pass;
+    int          mismatches;
 
     power_on(1'b0);
     read_version();
-    load_case(case_base);
+    load_case("swap");
+    load_swap_files();
+    word_check = 1'b1;
 
-    // start, and write the set rotated by whole chips into the free set; it gives
-    // the same dumps and the same tables
-    rotation = rand_range(1, 255);
+    // SWAP with ENABLE at 0, then the next set at once and the enabling write
     for (int i = 0; i < 256; i++)
       reg_write(12'(i), seq_mem[i]);
     reg_write(ADDR_CTRL, 32'h4);
+    check_fast("SWAP while ENABLE is 0");
+    for (int i = 0; i < 256; i++) begin
+      reg_write(12'(i), seq_next_mem[i]);
+      check_fast("sequence write right after SWAP with ENABLE at 0");
+    end
     for (int i = 0; i < 768; i++)
       reg_write(12'(256 + i), table_mem[i]);
     reg_write(ADDR_AREF, {16'h0, case_aref});
     reg_write(ADDR_AMIN, {16'h0, case_amin});
-    note($sformatf("writing the set rotated by %0d chips into the free set", rotation));
-    for (int i = 0; i < 256; i++)
-      reg_write(12'(i), seq_mem[(i + rotation) % 256]);
     reg_write(ADDR_CTRL, case_ctrl);
-    wait_passes(1);
+    check_fast("CTRL write that sets ENABLE");
+    note($sformatf("next set written, %0d passes before the swap", passes_before));
 
-    // SWAP during the words of pass 1
+    // SWAP during the words of the last pass on the first set
+    wait_passes(passes_before - 1);
     wait_word(8);
     wait_swap_window(160);
     pass = pass_count;
+    if (swap_busy) begin
+      ready_mode = 1;
+      note("corr_ready low from the SWAP write until after the straddling dump");
+    end
     note("SWAP under traffic");
     reg_write(ADDR_CTRL, case_ctrl | 32'h4);
     reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK) | 32'h6, 32'hFFFF_FFFF, "CTRL with SWAP pending");
@@ -981,21 +1013,48 @@
         reg_expect(12'(address), seq_shadow[(1 - cor_set) * 256 + address], 32'hFFFF_FFFF, "free set word");
     end
 
-    // table rewrite under HOLD
+    // With the engine busy, the dump at the swap boundary and the straddling
+    // one are both dropped, and the straddling one still clears the loaded bits
+    if (swap_busy) begin
+      while (cyc < swap_cor_cyc + SEGMENT + 200)
+        @(negedge clk_core);
+      if (pass_count != pass)
+        fail("the stalled pass completed while corr_ready was low");
+      ready_mode = 0;
+      reg_read(ADDR_STATUS, data);
+      if (data[15:8] != 8'd2)
+        fail($sformatf("STATUS.DROPPED is %0d after a swap with the engine busy, expected 2", data[15:8]));
+      reg_write(ADDR_STATUS, 32'h0);
+    end
+
+    // The dump at the swap boundary is averaged, the straddling one is
+    // discarded and the next one loads the averages of the new set outright
     wait_passes(pass + 1);
-    for (int i = 0; i < 48; i++) begin
-      int index;
-      index = rand_range(0, 767);
-      reg_write(12'(256 + index), table_mem[index]);
+    while (cyc < swap_cor_cyc + 2 * SEGMENT + 300)
+      @(negedge clk_reg);
+    mismatches = 0;
+    for (int a = 0; a < 128; a++) begin
+      reg_read(12'(32'h400 + a), data);
+      if (data !== avg_swap_mem[a]) begin
+        fail($sformatf("average read 0x%03h after the first dump of the new set gave 0x%08h, expected 0x%08h",
+                       32'h400 + a, data, avg_swap_mem[a]));
+        mismatches++;
+      end
+    end
+    note($sformatf("averages after the first dump of the new set read, %0d mismatches", mismatches));
+
+    // tables of the new set under HOLD
+    for (int i = 0; i < 768; i++) begin
+      reg_write(12'(256 + i), table_next_mem[i]);
       check_fast("table write under HOLD");
     end
     for (int i = 0; i < 8; i++) begin
       int index;
       index = rand_range(0, 767);
-      reg_expect(12'(256 + index), table_mem[index], 32'hFFFF_FFFF, "table word under HOLD");
+      reg_expect(12'(256 + index), table_next_mem[index], 32'hFFFF_FFFF, "table word under HOLD");
     end
 
-    // HOLD cleared, words resume
+    // HOLD cleared, words of the new set follow
     if (pass_count != pass + 1)
       fail($sformatf("%0d passes ran while HOLD was set", pass_count - pass - 1));
     reg_write(ADDR_CTRL, case_ctrl);
@@ -1025,15 +1084,30 @@
       fail("the second swap ended before ENABLE was cleared");
     reg_write(ADDR_CTRL, case_ctrl & ~32'h7);
     check_status(0, 0);
+    data = seq_shadow[(1 - cor_set) * 256 + 12'h011];
     reg_write(12'h011, 32'h0BAD_F00D);
     check_fast("sequence write after the swap completed at once");
     reg_expect(12'h011, 32'h0BAD_F00D, 32'hFFFF_FFFF, "free set word");
+    reg_write(12'h011, data);
 
-    // SWAP while ENABLE is 0
+    // SWAP while ENABLE is 0 brings the new set back; sequence writes and the
+    // enabling write follow at once, and the words go on from the model
     reg_write(ADDR_CTRL, (case_ctrl & ~32'h7) | 32'h4);
     check_fast("SWAP while ENABLE is 0");
     reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK & ~32'h7) | 32'h2, 32'hFFFF_FFFF, "CTRL after SWAP with ENABLE 0");
     check_status(0, 0);
+    for (int i = 0; i < 256; i += 15) begin
+      reg_write(12'(i), seq_mem[i]);
+      check_fast("sequence write right after SWAP with ENABLE at 0");
+    end
+    reg_write(ADDR_CTRL, case_ctrl);
+    check_fast("CTRL write that sets ENABLE after the swap");
+    pass = pass_count;
+    wait_passes(pass + 1);
+    if (pass >= case_passes)
+      fail($sformatf("the swap case lists %0d passes, the run needs %0d", case_passes, pass + 1));
+    stop_engine();
+    check_status(dumps - (pass_count - pass_base), 0);
   endtask
 
   // traffic: random corr_ready and random register accesses over every range while
