@@ -50,7 +50,8 @@
                  "+test=cases +cases=dr1,fade,extreme_min +seed=8",
                  "+test=cases +cases=dr2,extreme_max,strong_early,strong_late +seed=9",
                  "+test=cases +cases=leakage,walsh +seed=10",
-                 "+test=traffic +seed=11"]
+                 "+test=traffic +seed=11",
+                 "+test=swap +seed=12 +swap_busy"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cpcal_model.py",
