@@ -893,6 +893,32 @@
     wait_passes(1);
     stop_engine();
     check_status(0, 0);
+    check_reset_bypass();
+  endtask
+
+  // With test_mode at 1 the core reset bypasses its synchroniser, so the beam
+  // bus carries data from the second core edge after the release, where the
+  // synchroniser would still hold it at 0
+  task automatic check_reset_bypass();
+    test_mode = 1'b1;
+    @(negedge clk_core);
+    #0.5;
+    rst_core_n = 1'b0;
+    last_core_reset = $realtime;
+    model_core_reset();
+    note("core reset asserted with test_mode at 1");
+    #160.0;
+    @(negedge clk_core);
+    #0.5;
+    rst_core_n = 1'b1;
+    repeat (2) @(negedge clk_core);
+    #0.5;
+    if (beam_out === 264'h0 || beam_out !== beam_hist[(cyc - 2) % 4])
+      fail("beam_out does not follow beam_in at the second core edge after a core reset with test_mode at 1");
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the core reset with test_mode at 1");
+    check_status(0, 0);
   endtask
 
   // Wait until a SWAP write lands well inside an injector segment, leaving room for
