@@ -150,15 +150,19 @@ under ``tests/cases`` run by the bench. A layout run is a record in
        it. At AVG_SHIFT = 6 the average is still 87 % old after nine dumps.
      - serious
      - The loaded bits are cleared when the straddling dump is discarded.
-     - planned: bench run swap, with sets whose dumps differ
+     - bench runs swap (case swap, whose second set's dumps differ in
+       every word, with the average memory read back after the first new
+       dump) and swap with corr_ready low across the swap
    * - DR-17
      - SWAP written while ENABLE is 0 stays pending forever. The next sequence
        write waits, and the CTRL write that would release it cannot get
        through, so the register port hangs.
      - serious
      - With ENABLE at 0 a swap completes at once for both readers.
-     - planned: bench run swap, and every bench run, since the start
-       procedure writes SWAP with ENABLE at 0
+     - bench runs swap, at the start and before the last pass, with
+       sequence writes and the enabling CTRL write right after SWAP, and
+       every bench run, since the start procedure writes SWAP with ENABLE
+       at 0
    * - DR-18
      - A chain that is weak on its first pass is sent an undefined gain.
      - serious

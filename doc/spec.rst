@@ -114,6 +114,13 @@ A dump is discarded, not averaged, in three cases:
 The dump that ends at the correlators' swap boundary is the last one of the
 old set and is averaged as usual.
 
+The set boundary reaches the coupled sum late by each chain's path delay.
+For a chain whose path is late, the first dump of the new set therefore
+still holds up to four samples of the old set's last chip, and for a chain
+whose path is early, the old set's last dump holds up to four samples of the
+new set. Both dumps are used as stated above. The error is at most 4 of the
+segment's 2,048 samples and decays from the average with the later dumps.
+
 Average
 -------
 
