@@ -203,7 +203,7 @@ SIGNOFF_FLAGS := $(if $(RECORD),--record)
 signoff: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/synth/cpcal.v
 	@status=0; \
 	$(MAKE) --no-print-directory feeds-current || status=1; \
-	signoff run signoff/cpcal.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cpcal.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 flow/check_floorplan.py $(BUILD)/final/cpcal.def flow/config.tcl || status=1; \
