@@ -1,0 +1,15 @@
+name,figure,value
+cpcal,bench_solve_cycles,1508
+cpcal,cell_area_um2,1.24555e+06
+cpcal,core_area_um2,2.77799e+06
+cpcal,die_area_um2,2.81896e+06
+cpcal,excepted_endpoints,9624
+cpcal,exceptions,16
+cpcal,hold_slack_ns,0.062373
+cpcal,max_delays_ns,32
+cpcal,period_ns,7.2727
+cpcal,power_mw,39.0099
+cpcal,setup_slack_ns,0.775961
+cpcal,synth_cells,63788
+cpcal,timed_endpoints,49726
+cpcal,wire_length_um,4.0804e+06
