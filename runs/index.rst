@@ -18,6 +18,8 @@ run    record                                 commit    WNS slow   TNS    hold f
        placement
 4      Choice of LAGS (placed, LAGS = 2)      f1f4fa5   +0.25 ns   0      \-         \-        \-     1.202 mm2    49.5 %
 5      Sign-off on the frozen outline         f1f4fa5   +0.776 ns  0      +0.062 ns  7         0      1.246 mm2    51.3 %
+6      Recorded sign-off from a clean         0bdbafe   +0.776 ns  0      +0.062 ns  7         0      1.246 mm2    51.3 %
+       checkout
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
