@@ -26,8 +26,8 @@ recorded figures.
    check: ok    utilisation 51.3 % (placed cells over core less macros), band 48 to 53 %
    check: the floorplan holds
 
-Against run 5 the layout is the same, bit for bit in its figures, since no
-RTL, constraint or flow script changed between them. The testbench gained a
+Every layout figure equals run 5's, since no RTL, constraint or flow script
+changed between them. The testbench gained a
 twelfth run (a swap with the engine busy), a withdrawn-read test in the
 reset_reg run, a test of the reset synchronizer bypass and a swap case whose
 second set's dumps differ in every word.
