@@ -30,6 +30,8 @@ run    record                                 commit    WNS slow   TNS    hold f
 10     Both revisions signed off, drop        99d55fd   +0.751 ns  0      +0.091 ns  12        0      1.328 mm2    54.6 %
 11     Function checks on the final           037d63d   \-         \-     \-         \-        \-     \-           \-
        testbench (both revisions)
+12     Power baseline of release 1.0,         4ba1a79   \-         \-     \-         \-        \-     1.246 mm2    51.3 %
+       both revisions (power check only)
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
