@@ -180,6 +180,19 @@ formal:
 	cd formal && sby -f --prefix $(CURDIR)/$(BUILD)/formal/avg_issue avg_issue.sby
 	cd formal && sby -f --prefix $(CURDIR)/$(BUILD)/formal/divider_quotient divider_quotient.sby
 
+# Proofs that each module changed for power behaves as release 1.0's at its
+# outputs; each job also has a task with a wrong gate enable that must fail
+GATING_PROOFS := $(basename $(notdir $(wildcard formal/gating_*.sby)))
+.PHONY: gating-formal
+gating-formal:
+	@mkdir -p $(BUILD)/formal
+	@for job in $(GATING_PROOFS); do \
+		echo "gating-formal: $$job"; \
+		(cd formal && sby -f --prefix $(CURDIR)/$(BUILD)/formal/$$job $$job.sby > /dev/null) || \
+			{ echo "gating-formal: $$job FAILED, see $(BUILD)/formal/$$job*"; exit 1; }; \
+	done
+	@echo "gating-formal: $(words $(GATING_PROOFS)) jobs passed"
+
 # The same proof for the final drop's average unit, whose surviving mutant
 # (line 115) moves only the lag step off the issue cycles. The mutated copy is
 # made from the drop's file, so the proof follows any change of eco/. The

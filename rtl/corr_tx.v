@@ -3,6 +3,7 @@
 module corr_tx (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        q_valid,
     output wire        q_ready,
     input  wire [3:0]  q_chain,
@@ -34,7 +35,27 @@ module corr_tx (
 
     assign q_ready = !full;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Gate the storage and the output stage
+    // The entries load only on a push, and the pointers and output word move
+    // only while a word waits in the queue or arrives.
+    wire entry_clk;
+    wire out_clk;
+
+    clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (push),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+    );
+
+    clock_gate u_out_gate (
+        .clk     (clk),
+        .enable  (q_valid | !empty),
+        .scan_en (scan_en),
+        .gclk    (out_clk)
+    );
+
+    always @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= 3'd0;
             read_ptr  <= 3'd0;
@@ -46,19 +67,24 @@ module corr_tx (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge entry_clk) begin
         if (store)
             entry[write_ptr[1:0]] <= {q_chain, q_word, q_data};
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             corr_valid <= 1'b0;
+        else if (out_load)
+            corr_valid <= !empty | push;
+    end
+
+    always @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
             corr_chain <= 4'd0;
             corr_word  <= 2'd0;
             corr_data  <= 32'd0;
         end else if (out_load) begin
-            corr_valid <= !empty | push;
             if (!empty)
                 {corr_chain, corr_word, corr_data} <= entry[read_ptr[1:0]];
             else if (push)

@@ -110,6 +110,7 @@ module cpcal #(
     injector u_inj (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .enable        (enable),
         .inj_en        (inj_en),
         .inj_addr      (inj_addr),
@@ -138,6 +139,7 @@ module cpcal #(
     ) u_lag (
         .clk          (clk_core),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .enable       (enable),
         .loop_delay   (loop_delay),
         .cor_set      (cor_set),
@@ -165,6 +167,7 @@ module cpcal #(
     seq_store u_seq (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .enable        (enable),
         .swap_req      (swap_req),
         .swap_pending  (swap_pending),
@@ -407,6 +410,7 @@ module cpcal #(
     corr_tx u_ctx (
         .clk        (clk_core),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .q_valid    (q_valid),
         .q_ready    (q_ready),
         .q_chain    (q_chain),
@@ -533,6 +537,7 @@ module cpcal #(
 
     sram_256x32 u_xcorr0 (
         .clk   (clk_core),
+        .scan_en (scan_en),
         .en    (tab_en | (tab_taken & (rt_sel == 2'd0))),
         .we    (xcorr_we),
         .addr  (xcorr_addr),
@@ -542,6 +547,7 @@ module cpcal #(
 
     sram_256x32 u_xcorr1 (
         .clk   (clk_core),
+        .scan_en (scan_en),
         .en    (tab_en | (tab_taken & (rt_sel == 2'd1))),
         .we    (xcorr_we),
         .addr  (xcorr_addr),
@@ -551,6 +557,7 @@ module cpcal #(
 
     sram_256x32 u_xcorr2 (
         .clk   (clk_core),
+        .scan_en (scan_en),
         .en    (tab_en | (tab_taken & (rt_sel == 2'd2))),
         .we    (xcorr_we),
         .addr  (xcorr_addr),
@@ -583,6 +590,7 @@ module cpcal #(
 
     sram_64x64 u_avg (
         .clk   (clk_core),
+        .scan_en (scan_en),
         .en    (avg_en | sv_en | avg_taken),
         .we    (avgm_we),
         .addr  (avgm_addr),
@@ -595,6 +603,7 @@ module cpcal #(
 
     sram_64x64 u_result (
         .clk   (clk_core),
+        .scan_en (scan_en),
         .en    (rs_en | res_taken),
         .we    (rs_en & rs_we),
         .addr  (rs_en ? rs_addr : rr_addr),

@@ -3,6 +3,7 @@
 module injector (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     output reg         inj_en,
     output reg  [7:0]  inj_addr,
@@ -44,7 +45,20 @@ module injector (
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the address and the carried word only on their loads
+    // The address also loads on the first idle cycle after a run, when
+    // count can stop at 8c+7. The word matters only in the cycle before
+    // chip_data takes it.
+    wire fetch_clk;
+
+    clock_gate u_fetch_gate (
+        .clk     (clk),
+        .enable  (start | (run & (count[2:0] == 3'd7)) | (going & (count[2:0] == 3'd2))),
+        .scan_en (scan_en),
+        .gclk    (fetch_clk)
+    );
+
+    always @(posedge fetch_clk) begin
         if (start) begin
             inj_addr <= 8'd0;
         end else if (count[2:0] == 3'd7) begin
@@ -66,12 +80,23 @@ module injector (
     // Carry the word towards the north edge
     reg [31:0] word;
 
-    always @(posedge clk) begin
+    always @(posedge fetch_clk) begin
         word <= inj_rdata;
     end
 
     // Drive the chip bus
-    always @(posedge clk or negedge rst_n) begin
+    // The bus is cleared on the first idle cycle after a run and stays clear
+    // while run is low, so the clock can stop there.
+    wire chip_clk;
+
+    clock_gate u_chip_gate (
+        .clk     (clk),
+        .enable  (run & (~enable | (count[2:0] == 3'd3))),
+        .scan_en (scan_en),
+        .gclk    (chip_clk)
+    );
+
+    always @(posedge chip_clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_data <= 32'd0;
         end else if (!going) begin

@@ -5,6 +5,7 @@ module lag_ref #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire                 enable,
     input  wire [7:0]           loop_delay,
     input  wire                 cor_set,
@@ -66,12 +67,6 @@ module lag_ref #(
         end
     end
 
-    always @(posedge clk) begin
-        if (going & (count[2:0] == 3'd6)) begin
-            lag_addr <= count[10:3] + 8'd1;
-        end
-    end
-
     // Catch the word two cycles after the grant
     reg        granted;
     reg        returned;
@@ -87,7 +82,23 @@ module lag_ref #(
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the address and the fetched word only on their loads
+    wire fetch_clk;
+
+    clock_gate u_fetch_gate (
+        .clk     (clk),
+        .enable  (returned | (going & (count[2:0] == 3'd6))),
+        .scan_en (scan_en),
+        .gclk    (fetch_clk)
+    );
+
+    always @(posedge fetch_clk) begin
+        if (going & (count[2:0] == 3'd6)) begin
+            lag_addr <= count[10:3] + 8'd1;
+        end
+    end
+
+    always @(posedge fetch_clk) begin
         if (returned) begin
             fetched <= lag_rdata;
         end
@@ -99,8 +110,16 @@ module lag_ref #(
     reg [31:0] early;
     reg [31:0] prompt;
     reg [31:0] late;
+    wire       word_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_word_gate (
+        .clk     (clk),
+        .enable  (going & (count[1:0] == 2'd3)),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+    );
+
+    always @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             early  <= 32'd0;
             prompt <= 32'd0;

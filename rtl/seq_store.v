@@ -3,6 +3,7 @@
 module seq_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        swap_req,
     output reg         swap_pending,
@@ -114,6 +115,7 @@ module seq_store (
 
     sram_256x32 u_seq_a (
         .clk   (clk),
+        .scan_en (scan_en),
         .en    (a_en),
         .we    (a_we),
         .addr  (a_addr),
@@ -123,6 +125,7 @@ module seq_store (
 
     sram_256x32 u_seq_b (
         .clk   (clk),
+        .scan_en (scan_en),
         .en    (b_en),
         .we    (b_we),
         .addr  (b_addr),

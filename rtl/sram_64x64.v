@@ -2,6 +2,7 @@
 
 module sram_64x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        en,
     input  wire        we,
     input  wire [5:0]  addr,
@@ -11,11 +12,17 @@ module sram_64x64 (
 
     wire [63:0] dout;
 
+    // Drive the access pins only with the macro enabled
+    // A_REN high with A_MEN low still costs the macro clock energy, although
+    // the macro takes no access.
+    wire read  = en & ~we;
+    wire write = en & we;
+
     RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (en),
-        .A_WEN       (we),
-        .A_REN       (~we),
+        .A_WEN       (write),
+        .A_REN       (read),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),
@@ -31,9 +38,26 @@ module sram_64x64 (
         .A_BIST_BM   (64'd0)
     );
 
+    // Open the capture register's clock only after a read
+    // The macro output moves on a read edge alone (A_REN is low on writes),
+    // so rdata takes the new word on the next edge and holds otherwise.
+    reg  read_done;
+    wire rdata_clk;
+
+    always @(posedge clk) begin
+        read_done <= read;
+    end
+
+    clock_gate u_rdata_gate (
+        .clk     (clk),
+        .enable  (read_done),
+        .scan_en (scan_en),
+        .gclk    (rdata_clk)
+    );
+
     // Capture read data beside the macro's pins; the macro's clock-to-output
     // leaves no room for logic ahead of this register.
-    always @(posedge clk) begin
+    always @(posedge rdata_clk) begin
         rdata <= dout;
     end
 
