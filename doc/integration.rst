@@ -122,7 +122,9 @@ LEF           abstract with the outline, pins, supply pins and obstructions
 Liberty       timing model per corner: slow (1.08 V, 125 C), typical
               (1.20 V, 25 C) and fast (1.32 V, -40 C)
 netlist       routed Verilog netlist with the scan chains stitched
-SPEF          parasitics of the routed block
+SPEF          per corner: the routed block's nominal extraction, with every
+              capacitance scaled for the corner (1.12 slow, 1.0 typical,
+              0.88 fast) and resistance left nominal, as sign-off times it
 SDC           constraints for the func and the shift mode
 ============  ============================================================
 
