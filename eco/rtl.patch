@@ -1,6 +1,6 @@
 diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
---- base/rtl/avg_unit.v	2026-12-24 03:48:07.538685653 +0000
-+++ new/rtl/avg_unit.v	2026-12-24 05:22:59.150839364 +0000
+--- base/rtl/avg_unit.v	2026-12-24 15:02:01.051429182 +0000
++++ new/rtl/avg_unit.v	2026-12-24 15:02:01.058126503 +0000
 @@ -3,21 +3,26 @@
  module avg_unit #(
      parameter LAGS = 3
@@ -416,8 +416,8 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
      end
  
 diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
---- base/rtl/cpcal.v	2026-12-24 03:48:07.539252984 +0000
-+++ new/rtl/cpcal.v	2026-12-24 03:54:11.301387184 +0000
+--- base/rtl/cpcal.v	2026-12-24 15:02:01.051672688 +0000
++++ new/rtl/cpcal.v	2026-12-24 15:02:01.058556189 +0000
 @@ -79,6 +79,8 @@
      wire         inj_set;
      wire         cor_set;
@@ -427,7 +427,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
  
      // Beam bus
      beam_pipe u_beam (
-@@ -231,6 +233,7 @@
+@@ -234,6 +236,7 @@
      wire       rs_wait;
      wire [1:0] phase;
      wire       clear_loaded;
@@ -435,7 +435,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
      wire       dropped_event;
      wire       grant_avg;
      wire       grant_tab;
-@@ -255,6 +258,7 @@
+@@ -258,6 +261,7 @@
          .rs_wait       (rs_wait),
          .phase         (phase),
          .clear_loaded  (clear_loaded),
@@ -443,7 +443,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .dropped_event (dropped_event),
          .grant_avg     (grant_avg),
          .grant_tab     (grant_tab),
-@@ -262,11 +266,13 @@
+@@ -265,11 +269,13 @@
      );
  
      // Average unit
@@ -462,7 +462,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
  
      avg_unit #(
          .LAGS (LAGS)
-@@ -277,7 +283,12 @@
+@@ -280,7 +286,12 @@
          .avg_start     (avg_start),
          .avg_done      (avg_done),
          .clear_loaded  (clear_loaded),
@@ -475,7 +475,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .dump_i        (dump_i),
          .dump_q        (dump_q),
          .dump_shift    (dump_shift),
-@@ -493,12 +504,16 @@
+@@ -497,12 +508,16 @@
          .a_ref          (a_ref),
          .a_min          (a_min),
          .swap_req       (swap_req),
@@ -493,8 +493,8 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .seq_we         (seq_we),
          .seq_addr       (seq_addr),
 diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
---- base/rtl/engine_ctrl.v	2026-12-24 03:48:07.539353603 +0000
-+++ new/rtl/engine_ctrl.v	2026-12-24 03:53:50.544400596 +0000
+--- base/rtl/engine_ctrl.v	2026-12-24 15:02:01.051872062 +0000
++++ new/rtl/engine_ctrl.v	2026-12-24 15:02:01.058779217 +0000
 @@ -24,6 +24,7 @@
  
      output reg  [1:0] phase,
@@ -527,8 +527,8 @@ diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
          end
      end
 diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
---- base/rtl/reg_bank.v	2026-12-24 03:48:07.539587020 +0000
-+++ new/rtl/reg_bank.v	2026-12-24 05:23:03.239711989 +0000
+--- base/rtl/reg_bank.v	2026-12-24 15:02:01.052285317 +0000
++++ new/rtl/reg_bank.v	2026-12-24 15:02:01.058998799 +0000
 @@ -23,6 +23,8 @@
      output reg  [15:0] a_ref,
      output reg  [15:0] a_min,

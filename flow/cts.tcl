@@ -48,6 +48,24 @@ proc clock_net_of {inst} {
     return NULL
 }
 
+# Find the clock net into the gate above a leaf net, or NULL if none
+# The memories' read registers sit behind a clock gate that opens only after
+# a read, and a macro on that branch would miss its own access edges.
+proc gate_clock_above {net} {
+    while {[$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        if {![string match sg13g2_buf* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
 # Hang each memory clock pin on the tree of its read registers
 # The pin goes on the net ahead of the leaf buffer that clocks the most read
 # registers, so the memory is clocked one buffer before them. Where that net
@@ -75,12 +93,21 @@ foreach name $memories {
     }
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
     set leaf [$block findNet [lindex $ranked 0]]
-    set driver [$leaf getFirstOutput]
-    set target $leaf
-    if {$driver ne "NULL"} {
-        set feed [[$driver getInst] findITerm A]
-        if {$feed ne "NULL" && [$feed getNet] ne "NULL" && [sink_count [$feed getNet]] < $max_fanout} {
-            set target [$feed getNet]
+    set gate_clock [gate_clock_above $leaf]
+    if {$gate_clock ne "NULL"} {
+        set target $gate_clock
+        while {[sink_count $target] >= $max_fanout && [$target getFirstOutput] ne "NULL"} {
+            set target [[[[$target getFirstOutput] getInst] findITerm A] getNet]
+        }
+        puts "cts: $name read registers are gated, the macro takes the gate's clock net"
+    } else {
+        set driver [$leaf getFirstOutput]
+        set target $leaf
+        if {$driver ne "NULL"} {
+            set feed [[$driver getInst] findITerm A]
+            if {$feed ne "NULL" && [$feed getNet] ne "NULL" && [sink_count [$feed getNet]] < $max_fanout} {
+                set target [$feed getNet]
+            }
         }
     }
     if {$target eq $leaf && [sink_count $leaf] >= $max_fanout} {
