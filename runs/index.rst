@@ -32,6 +32,8 @@ run    record                                 commit    WNS slow   TNS    hold f
        testbench (both revisions)
 12     Power baseline of release 1.0,         4ba1a79   \-         \-     \-         \-        \-     1.246 mm2    51.3 %
        both revisions (power check only)
+13     Release 1.1 signed off, base           1cb60d6   +0.726 ns  0      +0.082 ns  \-        0      1.240 mm2    51.0 %
+13     Release 1.1 signed off, drop           1cb60d6   +0.460 ns  0      +0.091 ns  \-        0      1.333 mm2    54.9 %
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
