@@ -168,7 +168,16 @@ module avg_unit #(
     end
 
     // Loaded bits follow every clear, even outside the phase
-    always @(posedge clk or negedge rst_n) begin
+    wire loaded_clk;
+
+    clock_gate u_loaded_gate (
+        .clk     (clk),
+        .enable  (clear_loaded | (valid[5] & last_lag[5])),
+        .scan_en (scan_en),
+        .gclk    (loaded_clk)
+    );
+
+    always @(posedge loaded_clk or negedge rst_n) begin
         if (!rst_n) begin
             loaded <= 16'd0;
         end else if (clear_loaded) begin

@@ -433,6 +433,7 @@ module cpcal #(
         .clk        (clk_reg),
         .rst_n      (rst_reg_sync_n),
         .rst_core_n (rst_core_reg_n),
+        .scan_en    (scan_en),
         .reg_req    (reg_req),
         .reg_we     (reg_we),
         .reg_addr   (reg_addr),

@@ -144,8 +144,6 @@ module reg_bank #(
             state <= STATE_IDLE;
             core_ack <= 1'b0;
             mem_en <= 1'b0;
-            kind <= KIND_SEQ;
-            rt_sel <= 2'd0;
         end else begin
             case (state)
                 STATE_IDLE: begin
@@ -157,16 +155,6 @@ module reg_bank #(
                             core_ack <= 1'b1;
                             state <= STATE_DONE;
                         end
-                        if (is_seq) begin
-                            kind <= KIND_SEQ;
-                        end else if (is_tab) begin
-                            kind <= KIND_TAB;
-                        end else if (is_avg) begin
-                            kind <= KIND_AVG;
-                        end else begin
-                            kind <= KIND_RES;
-                        end
-                        rt_sel <= req_addr[9:8] - 2'd1;
                     end
                 end
                 STATE_MEM: begin
@@ -208,25 +196,61 @@ module reg_bank #(
         end
     end
 
+    // Gate the access and read data clocks
+    wire load_reg = start & !is_mem;
+    wire load_mem = (state == STATE_READ2) & core_req;
+    wire access_clk;
+    wire rdata_clk;
+
+    clock_gate u_cg_access (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (access_clk)
+    );
+
+    clock_gate u_cg_rdata (
+        .clk     (clk),
+        .enable  (load_reg | load_mem),
+        .scan_en (scan_en),
+        .gclk    (rdata_clk)
+    );
+
     // Latch the memory access fields
-    always @(posedge clk) begin
-        if (start) begin
-            mem_we <= req_we;
-            mem_high <= req_addr[0];
-            mem_wdata <= req_wdata;
-            if (is_avg | is_res) begin
-                mem_addr <= {2'b00, req_addr[6:1]};
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kind <= KIND_SEQ;
+            rt_sel <= 2'd0;
+        end else begin
+            if (is_seq) begin
+                kind <= KIND_SEQ;
+            end else if (is_tab) begin
+                kind <= KIND_TAB;
+            end else if (is_avg) begin
+                kind <= KIND_AVG;
             end else begin
-                mem_addr <= req_addr[7:0];
+                kind <= KIND_RES;
             end
+            rt_sel <= req_addr[9:8] - 2'd1;
+        end
+    end
+
+    always @(posedge access_clk) begin
+        mem_we <= req_we;
+        mem_high <= req_addr[0];
+        mem_wdata <= req_wdata;
+        if (is_avg | is_res) begin
+            mem_addr <= {2'b00, req_addr[6:1]};
+        end else begin
+            mem_addr <= req_addr[7:0];
         end
     end
 
     // Load the read data for the clk_reg side
-    always @(posedge clk) begin
-        if (start & !is_mem) begin
+    always @(posedge rdata_clk) begin
+        if (load_reg) begin
             core_rdata <= reg_value;
-        end else if ((state == STATE_READ2) & core_req) begin
+        end else if (load_mem) begin
             core_rdata <= mem_value;
         end
     end
@@ -325,7 +349,16 @@ module reg_bank #(
 
     // Count dropped dumps and weak chains
     // A STATUS write clears both counters and wins over an increment.
-    always @(posedge clk or negedge rst_n) begin
+    wire count_clk;
+
+    clock_gate u_cg_count (
+        .clk     (clk),
+        .enable  (write_status | dropped_event | weak_event),
+        .scan_en (scan_en),
+        .gclk    (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             dropped_count <= 8'd0;
             weak_count <= 8'd0;

@@ -4,6 +4,7 @@ module reg_port (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        rst_core_n,
+    input  wire        scan_en,
 
     input  wire        reg_req,
     input  wire        reg_we,
@@ -96,20 +97,34 @@ module reg_port (
 
     assign reg_ack = ack_fresh | ack_held;
 
+    // Gate the field and read data clocks
+    wire field_clk;
+    wire rdata_clk;
+
+    clock_gate u_field_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (field_clk)
+    );
+
+    clock_gate u_rdata_gate (
+        .clk     (clk),
+        .enable  (finish),
+        .scan_en (scan_en),
+        .gclk    (rdata_clk)
+    );
+
     // Hold the access fields for the core
-    always @(posedge clk) begin
-        if (start) begin
-            req_we <= reg_we;
-            req_addr <= reg_addr;
-            req_wdata <= reg_wdata;
-        end
+    always @(posedge field_clk) begin
+        req_we <= reg_we;
+        req_addr <= reg_addr;
+        req_wdata <= reg_wdata;
     end
 
     // Capture read data
-    always @(posedge clk) begin
-        if (finish) begin
-            reg_rdata <= ack_rdata;
-        end
+    always @(posedge rdata_clk) begin
+        reg_rdata <= ack_rdata;
     end
 
 endmodule

@@ -433,15 +433,35 @@ module result_unit (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the access and read-back clocks
+    wire access_clk;
+    wire readback_clk;
+
+    clock_gate u_access_gate (
+        .clk     (clk),
+        .enable  (advance & (write_now | read_back)),
+        .scan_en (scan_en),
+        .gclk    (access_clk)
+    );
+
+    clock_gate u_readback_gate (
+        .clk     (clk),
+        .enable  (read_wait2),
+        .scan_en (scan_en),
+        .gclk    (readback_clk)
+    );
+
+    always @(posedge access_clk) begin
         if (advance && write_now) begin
             rs_addr  <= {chain_next, word_next};
             rs_wdata <= word_data;
         end else if (advance && read_back) begin
             rs_addr <= {chain_late, 2'd0};
         end
-        if (read_wait2)
-            readback <= rs_rdata[31:0];
+    end
+
+    always @(posedge readback_clk) begin
+        readback <= rs_rdata[31:0];
     end
 
     assign rs_busy = rs_en | read_wait1 | read_wait2;
