@@ -1,6 +1,6 @@
 diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
---- base/rtl/avg_unit.v	2026-12-24 15:02:01.051429182 +0000
-+++ new/rtl/avg_unit.v	2026-12-24 15:02:01.058126503 +0000
+--- base/rtl/avg_unit.v	2026-12-24 18:07:58.008364511 +0000
++++ new/rtl/avg_unit.v	2026-12-24 18:07:58.011719023 +0000
 @@ -3,21 +3,26 @@
  module avg_unit #(
      parameter LAGS = 3
@@ -142,7 +142,7 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
          end
      end
  
-@@ -121,60 +155,253 @@
+@@ -121,58 +155,176 @@
          chain_pipe[4] <= chain_pipe[3];
          addr_pipe[5]  <= addr_pipe[4];
          chain_pipe[5] <= chain_pipe[4];
@@ -327,7 +327,17 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
 +    endgenerate
 +
      // Loaded bits follow every clear, even outside the phase
-     always @(posedge clk or negedge rst_n) begin
+     wire loaded_clk;
+ 
+     clock_gate u_loaded_gate (
+         .clk     (clk),
+-        .enable  (clear_loaded | (valid[5] & last_lag[5])),
++        .enable  (apply_loaded | apply_first | slot_end),
+         .scan_en (scan_en),
+         .gclk    (loaded_clk)
+     );
+@@ -180,10 +332,85 @@
+     always @(posedge loaded_clk or negedge rst_n) begin
          if (!rst_n) begin
              loaded <= 16'd0;
 -        end else if (clear_loaded) begin
@@ -416,8 +426,8 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
      end
  
 diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
---- base/rtl/cpcal.v	2026-12-24 15:02:01.051672688 +0000
-+++ new/rtl/cpcal.v	2026-12-24 15:02:01.058556189 +0000
+--- base/rtl/cpcal.v	2026-12-24 18:07:58.008603600 +0000
++++ new/rtl/cpcal.v	2026-12-24 18:07:58.012059201 +0000
 @@ -79,6 +79,8 @@
      wire         inj_set;
      wire         cor_set;
@@ -475,7 +485,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .dump_i        (dump_i),
          .dump_q        (dump_q),
          .dump_shift    (dump_shift),
-@@ -497,12 +508,16 @@
+@@ -498,12 +509,16 @@
          .a_ref          (a_ref),
          .a_min          (a_min),
          .swap_req       (swap_req),
@@ -493,8 +503,8 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .seq_we         (seq_we),
          .seq_addr       (seq_addr),
 diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
---- base/rtl/engine_ctrl.v	2026-12-24 15:02:01.051872062 +0000
-+++ new/rtl/engine_ctrl.v	2026-12-24 15:02:01.058779217 +0000
+--- base/rtl/engine_ctrl.v	2026-12-24 18:07:58.008664574 +0000
++++ new/rtl/engine_ctrl.v	2026-12-24 18:07:58.011566798 +0000
 @@ -24,6 +24,7 @@
  
      output reg  [1:0] phase,
@@ -527,8 +537,8 @@ diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
          end
      end
 diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
---- base/rtl/reg_bank.v	2026-12-24 15:02:01.052285317 +0000
-+++ new/rtl/reg_bank.v	2026-12-24 15:02:01.058998799 +0000
+--- base/rtl/reg_bank.v	2026-12-24 18:07:58.008740036 +0000
++++ new/rtl/reg_bank.v	2026-12-24 18:07:58.012098485 +0000
 @@ -23,6 +23,8 @@
      output reg  [15:0] a_ref,
      output reg  [15:0] a_min,
@@ -606,7 +616,7 @@ diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
          endcase
      end
  
-@@ -286,6 +320,7 @@
+@@ -310,6 +344,7 @@
              avg_shift_cfg <= 4'd4;
              loop_shift_cfg <= 4'd2;
              loop_delay <= 8'd0;
@@ -614,7 +624,7 @@ diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
          end else begin
              enable <= req_wdata[0];
              hold <= req_wdata[1] | req_wdata[2];
-@@ -293,6 +328,7 @@
+@@ -317,6 +352,7 @@
              avg_shift_cfg <= req_wdata[11:8];
              loop_shift_cfg <= req_wdata[15:12];
              loop_delay <= req_wdata[23:16];
@@ -622,7 +632,7 @@ diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
          end
      end
  
-@@ -314,6 +350,32 @@
+@@ -338,6 +374,32 @@
          end
      end
  
