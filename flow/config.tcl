@@ -105,6 +105,7 @@ set place_density 0.62
 set max_fanout 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_leaf_buffer sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.1
 set memory_clock_buffer sg13g2_buf_16

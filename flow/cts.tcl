@@ -24,10 +24,23 @@ puts "cts: [llength $memories] memory clock pins taken off"
 # Build the trees
 # The tree builder finds its own buffer spacing here. Leaves take at most
 # eight sinks, the fanout limit of the library, and the skew bound keeps the
-# builder from spending skew on data paths.
+# builder from spending skew on data paths. Leaf drivers are held to one
+# size, since the builder otherwise picks the next size up for most leaves,
+# at more internal power a clock edge and no gain in slack.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -sink_clustering_buffer $cts_leaf_buffer -no_inverters
 report_cts -out_file $build/cts/tree.txt
+
+# Stop on an inverting tree cell
+# The memories are hung on the tree by walking up through buffers, and an
+# inverter pair would put a memory on the falling edge or on a gated branch.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] && ![string match sg13g2_buf_* $master]} {
+        error "cts: tree cell [$inst getName] is a $master, not a buffer"
+    }
+}
 
 # Count the input pins of a net, and find the clock net of a register
 proc sink_count {net} {

@@ -15,6 +15,19 @@ set_dont_use $barred_cells
 # Buffer the ports, repair slew, load and fan-out, then legalise
 estimate_parasitics -placement
 buffer_ports
+
+# Keep each port on its own buffer
+# Later repairs may otherwise hang loads straight on a port net (the reset
+# synchronizer of rst_reg_n was found on its port after the clock tree).
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact {clk_core clk_reg} [$net getName]] < 0} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "place: $kept port nets kept from repair"
 repair_design
 detailed_placement
 
