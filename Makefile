@@ -98,9 +98,14 @@ $(BUILD)/final/cpcal.odb: $(BUILD)/final/inputs
 	$(LAYOUT) flow/fill.tcl > $(BUILD)/final/fill.log 2>&1
 
 # Stream the final DEF with the cells' own layouts
-$(BUILD)/final/cpcal.gds: $(BUILD)/final/cpcal.odb flow/gds.py
+$(BUILD)/final/stream.gds: $(BUILD)/final/cpcal.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final/cpcal.def -rd views=$(BUILD)/final/stream.txt \
 		-rd out=$@ > $(BUILD)/final/gds.log 2>&1
+
+# Add Activ and metal fill for the density rules
+$(BUILD)/final/cpcal.gds: $(BUILD)/final/stream.gds flow/density_fill.py
+	klayout -zz -r flow/density_fill.py -rd input=$< -rd output=$@ -rd threads=$(THREADS) \
+		> $(BUILD)/final/fill_density.log 2>&1 || { tail -n 5 $(BUILD)/final/fill_density.log; false; }
 
 # Hand-off views: each corner's timing model in a session of its own
 VIEWS := $(BUILD)/views

@@ -44,6 +44,17 @@ TopMetal1 pins must fit in what is left. With a chip budget of 5 %, for
 example, the chip grid may drop 2 % at the block's pins. If your straps are
 farther apart than 100 um, the block's drop must be analysed again.
 
+Fill
+----
+
+The GDS carries Activ and metal fill on the kit's filler datatypes (Activ,
+Metal1 to Metal5, TopMetal1 and TopMetal2, datatype 22), so that the block
+meets the kit's density rules on its own. The fill floats and keeps the
+kit's fill spacings to every drawn shape. The block's TopMetal2 holds fill
+only, and your supply straps will cross it. Remove the block's TopMetal2
+fill (134/22) before you draw them, and fill TopMetal2 again at the chip
+level around your straps. The other layers' fill can stay.
+
 Coupler path and loop delay
 ---------------------------
 
