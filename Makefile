@@ -187,7 +187,7 @@ formal:
 
 # Proofs that each module changed for power behaves as release 1.0's at its
 # outputs; each job also has a task with a wrong gate enable that must fail
-GATING_PROOFS := $(basename $(notdir $(wildcard formal/gating_*.sby)))
+GATING_PROOFS := $(filter-out %_drop,$(basename $(notdir $(wildcard formal/gating_*.sby))))
 .PHONY: gating-formal
 gating-formal:
 	@mkdir -p $(BUILD)/formal
@@ -214,6 +214,19 @@ drop-formal: build/drop/src/applied
 		build/drop/src/rtl/avg_unit.v > $(DROP_FORMAL)/avg_unit_lag_off.v
 	test "$$(diff build/drop/src/rtl/avg_unit.v $(DROP_FORMAL)/avg_unit_lag_off.v | grep -c '^[<>]')" = 3
 	cd formal && sby -f --prefix $(CURDIR)/$(DROP_FORMAL)/avg_issue_drop avg_issue_drop.sby
+
+# Gating proofs of the final drop's average unit and register bank against
+# release 1.0's drop. Every task runs, and the wrong_* tasks must fail.
+DROP_GATING_PROOFS := gating_avg_unit_drop gating_reg_bank_drop
+.PHONY: drop-gating-formal
+drop-gating-formal: build/drop/src/applied
+	@mkdir -p $(DROP_FORMAL)
+	@for job in $(DROP_GATING_PROOFS); do \
+		echo "drop-gating-formal: $$job"; \
+		(cd formal && sby -j 4 -f --prefix $(CURDIR)/$(DROP_FORMAL)/$$job $$job.sby > /dev/null) || \
+			{ echo "drop-gating-formal: $$job FAILED, see $(DROP_FORMAL)/$$job*"; exit 1; }; \
+	done
+	@echo "drop-gating-formal: $(words $(DROP_GATING_PROOFS)) jobs passed"
 
 # Landing check
 # Each step prints as it runs, is logged and timed in $(BUILD)/ci, and stops

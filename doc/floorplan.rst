@@ -294,7 +294,11 @@ Clocks
 ``clk_core`` enters on the west and ``clk_reg`` on the south. Each has its
 own tree, and the two are asynchronous. The engine's clock gates
 (``sg13g2_slgcp_1`` inside ``clock_gate``) sit at the root of their branches
-and are part of the ``clk_core`` tree.
+and are part of the ``clk_core`` tree. The trees are built of buffers alone,
+and every leaf is driven by ``sg13g2_buf_4`` with at most eight sinks. Left
+to itself, the tree builder drove most leaves with ``sg13g2_buf_8`` and used
+inverter pairs behind some gates, which cost about 1.4 mW of clock power in
+the base and would put a memory hung below an inverter on the wrong edge.
 
 Two skew rules apply on top of the usual targets:
 
