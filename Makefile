@@ -228,6 +228,15 @@ drop-gating-formal: build/drop/src/applied
 	done
 	@echo "drop-gating-formal: $(words $(DROP_GATING_PROOFS)) jobs passed"
 
+# ENABLE falling and rising in an average phase: no dump register that the
+# phase still reads may change, in either revision; the self-test plants a
+# change that the bench must catch
+.PHONY: toggle-check
+toggle-check: build/drop/src/applied
+	bash tests/enable_toggle/run.sh --selftest
+	bash tests/enable_toggle/run.sh 3 2
+	REVISION=drop bash tests/enable_toggle/run.sh 3
+
 # Landing check
 # Each step prints as it runs, is logged and timed in $(BUILD)/ci, and stops
 # the check if it fails. The flow runs through placement, since the
