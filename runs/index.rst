@@ -32,8 +32,12 @@ run    record                                 commit    WNS slow   TNS    hold f
        testbench (both revisions)
 12     Power baseline of release 1.0,         4ba1a79   \-         \-     \-         \-        \-     1.246 mm2    51.3 %
        both revisions (power check only)
-13     Release 1.1 signed off, base           1cb60d6   +0.726 ns  0      +0.082 ns  \-        0      1.240 mm2    51.0 %
-13     Release 1.1 signed off, drop           1cb60d6   +0.460 ns  0      +0.091 ns  \-        0      1.333 mm2    54.9 %
+13     Release 1.1 candidate, base            1cb60d6   +0.726 ns  0      +0.082 ns  \-        0      1.240 mm2    51.0 %
+13     Release 1.1 candidate, drop            1cb60d6   +0.460 ns  0      +0.091 ns  \-        0      1.333 mm2    54.9 %
+14     Release 1.1 signed off, base,          00b65e9   +0.683 ns  0      +0.067 ns  \-        0      1.239 mm2    51.0 %
+       with fill
+14     Release 1.1 signed off, drop,          00b65e9   +0.795 ns  0      +0.082 ns  \-        0      1.329 mm2    54.7 %
+       with fill
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
