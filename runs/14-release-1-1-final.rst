@@ -205,10 +205,11 @@ whose geometry equals the clone's.
 * ``signoff/cpcal_density.toml``: PASS, the main deck and the density deck
   (590 rules), no marker. Before the fill stage 12 density rules failed.
 * ``signoff/cpcal_drop_density.toml``: PASS.
-* ``signoff/cpcal_drop_extra.toml``: started on the drop's filled GDS with 2
-  cores. The extra deck runs on one core. Run 8 took 35 minutes on the
-  unfilled base, but this run had not ended after 1.5 hours, when this
-  record was written, so it has no result.
+* ``signoff/cpcal_drop_extra.toml``: PASS, 862 rules, no marker, in 7,688 s
+  (2 hours 8 minutes, against 35 minutes for run 8 on the unfilled base).
+  The extra deck runs on one core, and the fill rules see 557,000 fill
+  shapes. The same run on the base was started at 22:24 and had not ended
+  when this record was written, so the base's extra rules rest on run 8.
 
 Activ reaches 36.6 % of the die in the base (34.3 % before fill, limit 35 to
 55 %), Metal1 to Metal5 41 to 50 % (limit 35 to 60 %), TopMetal1 31.4 % and
