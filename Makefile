@@ -228,6 +228,26 @@ drop-gating-formal: build/drop/src/applied
 	done
 	@echo "drop-gating-formal: $(words $(DROP_GATING_PROOFS)) jobs passed"
 
+# Proofs that the modules whose gated blocks load without a condition behave
+# as release 1.1's at their outputs, in the base and in the drop, and that the
+# solver's idle arm needs solve_start; each job also has a task that must fail
+COVER_PROOFS := $(filter-out %_drop,$(basename $(notdir $(wildcard formal/cover_*.sby)))) solver_idle
+COVER_DROP_PROOFS := $(filter %_drop,$(basename $(notdir $(wildcard formal/cover_*.sby))))
+.PHONY: cover-formal
+cover-formal: build/drop/src/applied
+	@mkdir -p $(BUILD)/formal $(DROP_FORMAL)
+	@for job in $(COVER_PROOFS); do \
+		echo "cover-formal: $$job"; \
+		(cd formal && sby -j 3 -f --prefix $(CURDIR)/$(BUILD)/formal/$$job $$job.sby > /dev/null) || \
+			{ echo "cover-formal: $$job FAILED, see $(BUILD)/formal/$$job*"; exit 1; }; \
+	done
+	@for job in $(COVER_DROP_PROOFS); do \
+		echo "cover-formal: $$job"; \
+		(cd formal && sby -j 3 -f --prefix $(CURDIR)/$(DROP_FORMAL)/$$job $$job.sby > /dev/null) || \
+			{ echo "cover-formal: $$job FAILED, see $(DROP_FORMAL)/$$job*"; exit 1; }; \
+	done
+	@echo "cover-formal: $(words $(COVER_PROOFS) $(COVER_DROP_PROOFS)) jobs passed"
+
 # ENABLE falling and rising in an average phase: no dump register that the
 # phase still reads may change, in either revision; the self-test plants a
 # change that the bench must catch

@@ -1,6 +1,6 @@
 diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
---- base/rtl/avg_unit.v	2026-12-24 18:07:58.008364511 +0000
-+++ new/rtl/avg_unit.v	2026-12-24 18:07:58.011719023 +0000
+--- base/rtl/avg_unit.v	2026-12-24 23:04:10.702893278 +0000
++++ new/rtl/avg_unit.v	2026-12-24 23:04:10.812744993 +0000
 @@ -3,21 +3,26 @@
  module avg_unit #(
      parameter LAGS = 3
@@ -343,11 +343,10 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
 -        end else if (clear_loaded) begin
 +        end else if (apply_loaded) begin
              loaded <= 16'd0;
--        end else if (valid[5] & last_lag[5]) begin
--            loaded[chain_pipe[5]] <= 1'b1;
 +        end else if (apply_first) begin
 +            loaded <= loaded & ~gated;
-+        end else if (slot_end) begin
+         end else begin
+-            loaded[chain_pipe[5]] <= 1'b1;
 +            if (!withhold) begin
 +                loaded[chain_pipe[9]] <= 1'b1;
 +            end else if (reload) begin
@@ -426,8 +425,8 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
      end
  
 diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
---- base/rtl/cpcal.v	2026-12-24 18:07:58.008603600 +0000
-+++ new/rtl/cpcal.v	2026-12-24 18:07:58.012059201 +0000
+--- base/rtl/cpcal.v	2026-12-24 23:04:10.703064399 +0000
++++ new/rtl/cpcal.v	2026-12-24 23:04:10.708620109 +0000
 @@ -79,6 +79,8 @@
      wire         inj_set;
      wire         cor_set;
@@ -503,8 +502,8 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .seq_we         (seq_we),
          .seq_addr       (seq_addr),
 diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
---- base/rtl/engine_ctrl.v	2026-12-24 18:07:58.008664574 +0000
-+++ new/rtl/engine_ctrl.v	2026-12-24 18:07:58.011566798 +0000
+--- base/rtl/engine_ctrl.v	2026-12-24 23:04:10.703105757 +0000
++++ new/rtl/engine_ctrl.v	2026-12-24 23:04:10.710118329 +0000
 @@ -24,6 +24,7 @@
  
      output reg  [1:0] phase,
@@ -537,8 +536,8 @@ diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
          end
      end
 diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
---- base/rtl/reg_bank.v	2026-12-24 18:07:58.008740036 +0000
-+++ new/rtl/reg_bank.v	2026-12-24 18:07:58.012098485 +0000
+--- base/rtl/reg_bank.v	2026-12-24 23:04:10.703155690 +0000
++++ new/rtl/reg_bank.v	2026-12-24 23:04:10.813046979 +0000
 @@ -23,6 +23,8 @@
      output reg  [15:0] a_ref,
      output reg  [15:0] a_min,

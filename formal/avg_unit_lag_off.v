@@ -76,7 +76,7 @@ module avg_unit_lag_off #(
             chain  <= 4'd0;
             lag    <= 2'd0;
             shift  <= avg_shift_cfg;
-        end else if (active) begin
+        end else begin
             toggle <= ~toggle;
             if (issue) begin
                 entry <= entry + 6'd1;
@@ -170,12 +170,21 @@ module avg_unit_lag_off #(
     end
 
     // Loaded bits follow every clear, even outside the phase
-    always @(posedge clk or negedge rst_n) begin
+    wire loaded_clk;
+
+    clock_gate u_loaded_gate (
+        .clk     (clk),
+        .enable  (clear_loaded | (valid[5] & last_lag[5])),
+        .scan_en (scan_en),
+        .gclk    (loaded_clk)
+    );
+
+    always @(posedge loaded_clk or negedge rst_n) begin
         if (!rst_n) begin
             loaded <= 16'd0;
         end else if (clear_loaded) begin
             loaded <= 16'd0;
-        end else if (valid[5] & last_lag[5]) begin
+        end else begin
             loaded[chain_pipe[5]] <= 1'b1;
         end
     end

@@ -76,7 +76,7 @@ module avg_unit #(
             chain  <= 4'd0;
             lag    <= 2'd0;
             shift  <= avg_shift_cfg;
-        end else if (active) begin
+        end else begin
             toggle <= ~toggle;
             if (issue) begin
                 entry <= entry + 6'd1;
@@ -182,7 +182,7 @@ module avg_unit #(
             loaded <= 16'd0;
         end else if (clear_loaded) begin
             loaded <= 16'd0;
-        end else if (valid[5] & last_lag[5]) begin
+        end else begin
             loaded[chain_pipe[5]] <= 1'b1;
         end
     end

@@ -85,9 +85,11 @@ module corr_tx (
             corr_word  <= 2'd0;
             corr_data  <= 32'd0;
         end else if (out_load) begin
+            // With the queue empty the gate opens only on q_valid, and an
+            // empty queue is never full, so the else arm is always a push
             if (!empty)
                 {corr_chain, corr_word, corr_data} <= entry[read_ptr[1:0]];
-            else if (push)
+            else
                 {corr_chain, corr_word, corr_data} <= {q_chain, q_word, q_data};
         end
     end

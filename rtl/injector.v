@@ -101,7 +101,8 @@ module injector (
             chip_data <= 32'd0;
         end else if (!going) begin
             chip_data <= 32'd0;
-        end else if (count[2:0] == 3'd3) begin
+        end else begin
+            // While going, the gate opens only at count 8c+3
             chip_data <= word;
         end
     end

@@ -124,7 +124,7 @@ module lag_ref #(
             early  <= 32'd0;
             prompt <= 32'd0;
             late   <= 32'd0;
-        end else if (going) begin
+        end else begin
             if (count[2:0] == 3'd3) begin
                 early <= fetched;
                 late  <= prompt;

@@ -250,7 +250,7 @@ module reg_bank #(
     always @(posedge rdata_clk) begin
         if (load_reg) begin
             core_rdata <= reg_value;
-        end else if (load_mem) begin
+        end else begin
             core_rdata <= mem_value;
         end
     end

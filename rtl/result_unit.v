@@ -455,7 +455,7 @@ module result_unit (
         if (advance && write_now) begin
             rs_addr  <= {chain_next, word_next};
             rs_wdata <= word_data;
-        end else if (advance && read_back) begin
+        end else begin
             rs_addr <= {chain_late, 2'd0};
         end
     end
