@@ -61,7 +61,7 @@ $(BUILD)/scan/inputs: $(BUILD)/floorplan/cpcal.odb flow/scan_swap.tcl flow/confi
 	$(stamp)
 $(BUILD)/pdn/inputs: $(BUILD)/scan/cpcal.odb flow/pdn.tcl flow/config.tcl tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/gpl/inputs: $(BUILD)/pdn/cpcal.odb flow/gpl.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/gpl/inputs: $(BUILD)/pdn/cpcal.odb flow/gpl.tcl flow/spares.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
 $(BUILD)/stitch/inputs: $(BUILD)/gpl/cpcal.odb flow/scan_stitch.tcl flow/config.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -69,7 +69,7 @@ $(BUILD)/place/inputs: $(BUILD)/stitch/cpcal.odb flow/place.tcl flow/config.tcl 
 	$(stamp)
 $(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/decap.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
 $(BUILD)/eco/inputs: $(BUILD)/route/cpcal.odb flow/eco.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
 	$(stamp)
@@ -334,9 +334,32 @@ SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) --no-print-directory gds $(BUILD)/synth/cpcal.v
 	$(MAKE) --no-print-directory drop-gds
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base drop-signoff-revision
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base drop-signoff-revision || status=1; \
+	$(MAKE) --no-print-directory spares-check || status=1; \
+	exit $$status
 signoff-base:
 	$(MAKE) --no-print-directory signoff-revision
+
+# Spare and decoupling cells of both revisions, with the spares held to the
+# same places and within reach of every logic cell
+STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: spares-check
+spares-check: $(BUILD)/final/cpcal.odb
+	python3 flow/spare_decap.py $(BUILD)/final/cpcal.def --lef $(STDCELL_LEF) --liberty $(TYPICAL_LIB)
+	python3 flow/spare_decap.py $(DROP_BUILD)/final/cpcal.def --lef $(STDCELL_LEF) --liberty $(TYPICAL_LIB) \
+		--same-as $(BUILD)/final/cpcal.def
+
+# Decap placed after detailed routing, for the Metal1 spacing question; run
+# with BUILD set to a routed build without decap
+.PHONY: decap-late
+decap-late: $(BUILD)/eco/cpcal.odb
+	@mkdir -p $(BUILD)/decap_late
+	DECAP_LATE_OUT=$(BUILD)/decap_late $(LAYOUT) flow/decap_late.tcl > $(BUILD)/decap_late/fill.log 2>&1
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/decap_late/cpcal.def -rd views=$(BUILD)/final/stream.txt \
+		-rd out=$(BUILD)/decap_late/cpcal.gds > $(BUILD)/decap_late/gds.log 2>&1
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/decap_late --only drc -j 2 --out $(BUILD)/decap_late/signoff
 
 # Constraints and taps of the placed layout
 early: $(BUILD)/place/cpcal.odb

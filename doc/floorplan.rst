@@ -295,10 +295,12 @@ Clocks
 own tree, and the two are asynchronous. The engine's clock gates
 (``sg13g2_slgcp_1`` inside ``clock_gate``) sit at the root of their branches
 and are part of the ``clk_core`` tree. The trees are built of buffers alone,
-and every leaf is driven by ``sg13g2_buf_4`` with at most eight sinks. Left
+and every leaf is driven by ``sg13g2_buf_2`` with at most eight sinks. Left
 to itself, the tree builder drove most leaves with ``sg13g2_buf_8`` and used
 inverter pairs behind some gates, which cost about 1.4 mW of clock power in
 the base and would put a memory hung below an inverter on the wrong edge.
+Leaves of ``sg13g2_buf_2`` in place of ``sg13g2_buf_4`` took a further
+0.8 mW off the clock tree, with the clock pin slew still under 125 ps.
 
 Two skew rules apply on top of the usual targets:
 
@@ -335,6 +337,58 @@ pipelines, the average unit and the register bank shift like the rest.
 The shift mode holds ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis,
 and the func mode holds both at 0. In shift mode both clock pins carry a
 25 MHz clock, and the two clocks are unrelated.
+
+Spare cells
+-----------
+
+Spare gates let a metal-only change after tape-out add or mend logic. They
+are placed as 40 groups on a grid of 8 columns by 5 rows over the core. Each
+group sits at the free place nearest its grid point, clear of the memories,
+their halos and the read and register port regions. The groups go in
+before global placement and are fixed, so that both revisions have them in
+the same places and placement works round them. The pitch of about 255 um
+by 272 um puts every logic cell within about 200 um of a group.
+
+=====================  =====  ========================================
+cell                   count  use
+=====================  =====  ========================================
+``sg13g2_xor2_1``      8      one per bit of an 8-bit compare
+``sg13g2_nor2_1``      4      first level of the compare's reduction
+``sg13g2_nand2_1``     4      second level, or a counter's carry
+``sg13g2_inv_1``       2      polarity
+``sg13g2_mux2_1``      2      a select or a hold
+``sg13g2_buf_1``       1      a repeater
+``sg13g2_sdfrbpq_1``   1      a counter bit or a pipeline stage
+``sg13g2_tielo``       6      hold the inputs low, at most eight each
+=====================  =====  ========================================
+
+A group of 28 cells takes 336 um2, so the 40 groups take 13,400 um2, about
+1.1 % of the cell area. One group can build an 8-bit equality compare
+(eight XOR gates, four NOR, three NAND and two inverters) or a counter bit
+(the flop, an XOR gate and a NAND gate for the carry).
+
+Every input is tied low and every output is left open. The spare cells are
+marked so that repair leaves them alone, and their names (``spare_*``) keep
+them out of the scan chains. Each spare flop is held in reset. Its clock
+comes from a spare clock gate in the middle of the core
+(``spare_clock_gate``), because the timer reports a register without a clock
+as a gap in the constraints. That gate's enable is driven by a flop held in
+reset, since the timer would take a tied enable for a stopped clock, so the
+spare branch is timed but never toggles. A change that uses a spare flop
+connects its clock pin to a nearby leaf of the clock tree, or drives the
+gate's enable high.
+
+Decoupling cells
+----------------
+
+Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in after the
+last legalisation before detailed routing. The router then sees their Metal1
+and routes round it. The free stretches of every row are cut into decap
+slots and ranked by their distance to the nearest clock leaf buffer or beam
+stage cell. The nearest slots are filled until decap covers 85 % of the free
+row area. The rest, farthest from the clock leaves and the beam stages,
+takes plain fill after routing and keeps room for antenna diodes and ECO
+buffers. Utilization figures count neither decap nor fill.
 
 Timing budgets
 --------------

@@ -101,11 +101,27 @@ set barred_cells {
 # Placement
 set place_density 0.62
 
+# Spare cells
+# Groups on a grid over the core, each enough for an 8-bit compare or a
+# counter bit, placed before global placement and fixed
+set spare_cells {
+    sg13g2_sdfrbpq_1 1 sg13g2_xor2_1 8 sg13g2_mux2_1 2 sg13g2_nand2_1 4
+    sg13g2_nor2_1 4 sg13g2_inv_1 2 sg13g2_buf_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_clock clk_core
+set spare_clock_gate sg13g2_slgcp_1
+set spare_open_regions {west_band east_band}
+set spare_grid {8 5}
+set spare_rows 3
+set spare_width 40.32
+
 # Clock trees
 set max_fanout 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_leaf_buffer sg13g2_buf_4
+set cts_leaf_buffer sg13g2_buf_2
 set setup_margin 0.05
 set hold_margin 0.1
 set memory_clock_buffer sg13g2_buf_16
@@ -129,8 +145,17 @@ set antenna_rounds 3
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 
+# Decoupling cells before detailed routing, nearest the clock leaves and the
+# beam stages first, in 20 um bins searched out to 400 um
+set decap_cells {sg13g2_decap_8 7 sg13g2_decap_4 4}
+set decap_near {clkbuf_leaf_* u_beam.* u_sample.*}
+set decap_share 0.85
+set decap_bin 20.0
+set decap_rings 20
+
 # Fill
-# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b).
+# Plain fill only in the rows that the decap leaves, since decap placed after
+# routing breaks Metal1 spacing (M1.b)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Cell layouts for the stream, in the order of the LEFs

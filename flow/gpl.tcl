@@ -15,6 +15,10 @@ source $rc_file
 set_routing_layers -signal $signal_layers
 set_dont_use $barred_cells
 
+# Fix the spare cell groups
+source flow/spares.tcl
+check_supplies
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -36,6 +36,10 @@ report_corners
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
+# Add the decoupling cells
+source flow/decap.tcl
+check_placement
+
 # Route in detail
 set_thread_count $route_threads
 route_in_detail route

@@ -62,7 +62,7 @@ proc centre {inst} {
 # Sort the scan flops by clock
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match $scan_masters [[$inst getMaster] getName]]} {
+    if {[string match $scan_masters [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set flops [$inst getName] [list $inst [clock_port [$inst findITerm CLK]]]
     }
 }
