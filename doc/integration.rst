@@ -44,16 +44,44 @@ TopMetal1 pins must fit in what is left. With a chip budget of 5 %, for
 example, the chip grid may drop 2 % at the block's pins. If your straps are
 farther apart than 100 um, the block's drop must be analysed again.
 
+Routing over the block
+----------------------
+
+TopMetal2 is left to the chip over the whole block. The GDS holds no shape
+on it, neither wire nor fill, so your straps and signal wires can cross the
+block anywhere on that layer. ``make gds-layers`` checks both revisions'
+GDS for this, and ``make signoff`` fails on any TopMetal2 shape.
+
+The abstract LEF declares the following on each layer:
+
+=================  =========================================================
+layer              what the LEF declares
+=================  =========================================================
+Metal1 to Metal5   an obstruction over the whole die
+Metal2, Metal3     the signal pins on the four edges, cut out of the
+                   obstruction with 0.5 um round each pin
+TopMetal1          the VDD and VSS pins (4 um straps 10 um apart, one pair
+                   every 100 um), cut out with 2 um round each, and an
+                   obstruction over the rest of the die
+TopMetal2          nothing
+=================  =========================================================
+
+The obstructions cover the block's fill as well as its cells and wires, so a
+router that follows the LEF will not run wires through the block on Metal1
+to TopMetal1. Reach the signal pins from outside the die edge, and the
+supply pins from TopMetal2.
+
 Fill
 ----
 
-The GDS carries Activ and metal fill on the kit's filler datatypes (Activ,
-Metal1 to Metal5, TopMetal1 and TopMetal2, datatype 22), so that the block
-meets the kit's density rules on its own. The fill floats and keeps the
-kit's fill spacings to every drawn shape. The block's TopMetal2 holds fill
-only, and your supply straps will cross it. Remove the block's TopMetal2
-fill (134/22) before you draw them, and fill TopMetal2 again at the chip
-level around your straps. The other layers' fill can stay.
+The GDS carries Activ and metal fill on the kit's filler datatype (22) on
+Activ, Metal1 to Metal5 and TopMetal1, so that the block meets the kit's
+density rules for these layers on its own. The fill floats and keeps the
+kit's fill spacings to every drawn shape.
+
+The block has no TopMetal2 fill, so checked alone it fails the kit's global
+TopMetal2 density minimum (TM2.c, 25 %). Your TopMetal2 fill must provide
+that density over the block, around your straps and wires.
 
 Coupler path and loop delay
 ---------------------------

@@ -6,7 +6,10 @@ open_stage final
 file mkdir $build/views
 
 # Write the abstract and the netlist without fill
-write_abstract_lef $build/views/cpcal.lef
+# Every layer that the block uses is blocked over the whole die, because its
+# metal fill lies in the gaps between wires and a chip route there would
+# short to it.
+write_abstract_lef -bloat_occupied_layers $build/views/cpcal.lef
 write_verilog -remove_cells $fill_cells $build/views/cpcal.v
 
 # Write each mode's constraints as timed on the built tree

@@ -101,15 +101,23 @@ for number, name in [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4
          "keepouts": [([(number, 0), (number, 2), (number, 25)], 0.42), ([(26, 0)], 1.0), ([(number, 23)], 0.0)],
          "passes": [(3.0, 3.0)], "gap": 0.8, "margin": 0.42, "width": (1.0, 5.0),
          "pieces": (1.0, 5.0)})
-for number, name in [(126, "TopMetal1"), (134, "TopMetal2")]:
-    LAYERS.append(
-        {"name": name, "fill": (number, 22), "drawn": [(number, 0)], "edge": 3.0, "outlines": False,
-         "keepouts": [([(number, 0), (number, 2), (number, 25)], 3.0), ([(26, 0)], 4.9), ([(number, 23)], 0.0)],
-         "passes": [(6.0, 6.0), (5.0, 5.0)], "gap": 3.0, "margin": 3.0, "width": (5.0, 10.0),
-         "pieces": None})
+# TopMetal2 belongs to the chip over the whole block and takes no fill here.
+# Fill under two of the chip's wires would short them.
+LAYERS.append(
+    {"name": "TopMetal1", "fill": (126, 22), "drawn": [(126, 0)], "edge": 3.0, "outlines": False,
+     "keepouts": [([(126, 0), (126, 2), (126, 25)], 3.0), ([(26, 0)], 4.9), ([(126, 23)], 0.0)],
+     "passes": [(6.0, 6.0), (5.0, 5.0)], "gap": 3.0, "margin": 3.0, "width": (5.0, 10.0),
+     "pieces": None})
 TILE = 200.0
 if "layers" in globals():
     LAYERS = [settings for settings in LAYERS if settings["name"] in layers.split(",")]
+
+
+def opened(region, half):
+    """The region less every part narrower than twice half, as one polygon per piece."""
+    # Merge after the regrowth. Shrinking splits a piece at a neck, and each part
+    # grows back on its own across the neck, so the parts would overlap.
+    return region.sized(-half).sized(half).merged()
 
 
 class TileFill(pya.TileOutputReceiver):
@@ -176,8 +184,7 @@ class TileFill(pya.TileOutputReceiver):
         for k in range(first, first + inner.height() // pitch + 2):
             y = origin.y + k * pitch
             lines.append(pya.Polygon(pya.Box(inner.left, y - cut, inner.right, y + cut)))
-        pieces = remaining.sized(-half).sized(half) - pya.Region(lines)
-        pieces = pieces.sized(-half).sized(half)
+        pieces = opened(opened(remaining, half) - pya.Region(lines), half)
 
         # Drop any piece with a hole, or that breaks the width or spacing minimum
         markers = pieces.holes() + pieces.width_check(width).polygons(1) + pieces.space_check(self.margin).polygons(1)
@@ -284,6 +291,12 @@ summary = []
 for settings in LAYERS:
     receiver, drawn = fill(settings)
     shapes, rejected = verify(receiver.shapes(), settings)
+
+    # Stop on fill shapes that overlap or touch, which the width and space checks merge away
+    joined = shapes.count() - shapes.merged().count()
+    if joined:
+        fail(f"{settings['name']}: {joined} more fill shapes than after a merge, so some overlap or touch")
+
     before = 100.0 * drawn / die_area
     after = before + 100.0 * area(shapes) / die_area
     top.shapes(layout.layer(*settings["fill"])).insert(shapes)
