@@ -124,9 +124,10 @@ endif
 $(VIEWS)/cpcal.gds: $(BUILD)/final/cpcal.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/cpcal.lef: $(BUILD)/final/cpcal.odb flow/abstract.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc
+$(VIEWS)/cpcal.lef: $(BUILD)/final/cpcal.odb flow/abstract.tcl flow/lef_cutouts.py flow/config.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+	klayout -zz -r flow/lef_cutouts.py -rd lef=$@
 $(VIEWS)/cpcal_%.lib: $(BUILD)/final/cpcal.odb flow/views.tcl flow/config.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1
@@ -314,6 +315,17 @@ feeds-current: $(BUILD)/final/cpcal.odb flow/feed_points.py
 	@python3 flow/feed_points.py $(BUILD)/final/cpcal.def $(BUILD)/final/feeds.toml
 	@cmp -s $(BUILD)/final/feeds.toml $(FEEDS) || { echo "feeds: $(FEEDS) differs from the final layout's straps, run make feeds"; false; }
 
+# No shape on TopMetal2 in either revision's filled GDS, since the chip
+# routes over the whole block there. The layouts are checked as they stand.
+GDS_LAYERS = klayout -zz -r flow/check_gds_layers.py
+.PHONY: gds-layers
+gds-layers:
+	@status=0; \
+	for gds in $(BUILD)/final/cpcal.gds $(DROP_BUILD)/final/cpcal.gds; do \
+		$(GDS_LAYERS) -rd gds=$$gds || status=1; \
+	done; \
+	exit $$status
+
 # Sign-off of one revision on its final layout, then the project's own
 # checks on it; every part runs, and the target fails if any failed
 signoff-revision: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/synth/cpcal.v
@@ -323,6 +335,7 @@ signoff-revision: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/syn
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 flow/check_floorplan.py $(BUILD)/final/cpcal.def flow/config.tcl $(CHECK_FLAGS) || status=1; \
+	$(GDS_LAYERS) -rd gds=$(BUILD)/final/cpcal.gds || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: a part of the $(REVISION) revision failed"; fi; \
 	exit $$status
 
