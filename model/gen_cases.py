@@ -166,38 +166,89 @@ def build(case, lags):
     return engine
 
 
+def crossing_dumps(reference_seq, old_seq, new_seq, amplitudes, delays, lags, skew, boundary):
+    # Dumps of one correlator segment whose references come from
+    # reference_seq, while the coupled sum carries chips of new_seq from
+    # injector position boundary on (counted from the segment's first
+    # sample) and of old_seq before it. Correlator sample n of chain k
+    # carries the chip at position n - d_k - skew.
+    n = np.arange(cm.SEGMENT)
+    total_i = np.zeros(cm.SEGMENT, dtype=np.int64)
+    total_q = np.zeros(cm.SEGMENT, dtype=np.int64)
+    for k in range(cm.CHAINS):
+        a_i, a_q = amplitudes[k]
+        if a_i == 0 and a_q == 0:
+            continue
+        shift = delays[k] + skew
+        old_i, old_q = cm.sample_bits(old_seq, shift)
+        new_i, new_q = cm.sample_bits(new_seq, shift)
+        later = n - shift >= boundary
+        c_i = 1 - 2 * np.where(later, new_i[k], old_i[k])
+        c_q = 1 - 2 * np.where(later, new_q[k], old_q[k])
+        total_i += a_i * c_i - a_q * c_q
+        total_q += a_i * c_q + a_q * c_i
+    if np.any(np.abs(total_i) > 2047) or np.any(np.abs(total_q) > 2047):
+        raise OverflowError("coupled sum saturates")
+    dumps = [[None] * lags for _ in range(cm.CHAINS)]
+    for l, offset in enumerate(cm.lag_offsets(lags)):
+        bit_i, bit_q = cm.sample_bits(reference_seq, offset)
+        p_i, p_q = cm.sign_swap(total_i[None, :], total_q[None, :], bit_i, bit_q)
+        for k in range(cm.CHAINS):
+            dumps[k][l] = (int(p_i[k].sum()), int(p_q[k].sum()))
+    return dumps
+
+
 def build_swap(case, lags):
     # Run passes_before passes on the first set. SWAP is written during the
     # last of them, so the dump at the swap boundary is averaged under HOLD,
     # the straddling dump clears the loaded bits and the first dump wholly of
-    # the next set loads the averages. Every later pass uses the next set and
-    # its tables.
+    # the next set loads the averages. passes_next passes on the next set and
+    # its tables follow. Then a second SWAP is pending when ENABLE falls, so
+    # it completes at once and clears the loaded bits, the first set's tables
+    # are written back, and after ENABLE rises its first dump is discarded
+    # and the rest of the passes run on the first set again.
     fields = cm.ctrl_fields(case["ctrl"])
     shift = fields["avg_shift"]
     skew = case["P"] - fields["loop_delay"]
-    engine = cm.Engine(case["seq"], lags)
-    dumps = cm.correlation_dumps(case["seq"], case["amplitudes"], case["delays"], lags, skew)
+    seq, seq_next = case["seq"], case["seq_next"]
+    engine = cm.Engine(seq, lags)
+    dumps = cm.correlation_dumps(seq, case["amplitudes"], case["delays"], lags, skew)
     engine.dump(dumps, shift, first=True)
     for _ in range(case["passes_before"]):
         engine.dump(dumps, shift)
         engine.run_pass(fields["sweeps"], case["a_ref"], case["a_min"], fields["loop_shift"])
     before = cm.average_memory(engine.average, engine.x, lags)
+    keep = 16 * lags + cm.CHAINS
 
-    engine.dump(dumps, shift)
-    engine.dump(dumps, shift, straddle=True)
-    dumps_next = cm.correlation_dumps(case["seq_next"], case["amplitudes"], case["delays"], lags, skew)
+    # An early chain carries chips of the next set into the last dump of
+    # the first set, and a late chain chips of the first set into the
+    # straddling dump
+    engine.boundary_dumps = crossing_dumps(seq, seq, seq_next, case["amplitudes"], case["delays"], lags, skew,
+                                           cm.SEGMENT)
+    engine.straddle_dumps = crossing_dumps(seq_next, seq, seq_next, case["amplitudes"], case["delays"], lags, skew, 0)
+    engine.dump(engine.boundary_dumps, shift)
+    engine.boundary_reads = cm.memory_reads(cm.average_memory(engine.average, engine.x, lags)[:keep] + before[keep:])
+    engine.dump(engine.straddle_dumps, shift, straddle=True)
+    dumps_next = cm.correlation_dumps(seq_next, case["amplitudes"], case["delays"], lags, skew)
     engine.dump(dumps_next, shift)
 
     # No solve has run since the swap, so the LAGS = 2 prompt terms are still
     # those of the last pass on the first set
-    after = cm.average_memory(engine.average, engine.x, lags)
-    memory = after[:16 * lags + cm.CHAINS] + before[16 * lags + cm.CHAINS:]
-    engine.swap_reads = cm.memory_reads(memory)
+    engine.swap_reads = cm.memory_reads(cm.average_memory(engine.average, engine.x, lags)[:keep] + before[keep:])
 
-    engine.tables_before = engine.tables
-    engine.tables = cm.make_tables(case["seq_next"])
-    for _ in range(case["passes"] - case["passes_before"]):
+    tables = engine.tables
+    engine.tables_before = tables
+    engine.tables = cm.make_tables(seq_next)
+    engine.tables_next = engine.tables
+    for _ in range(case["passes_next"]):
         engine.dump(dumps_next, shift)
+        engine.run_pass(fields["sweeps"], case["a_ref"], case["a_min"], fields["loop_shift"])
+
+    engine.average.clear_loaded()
+    engine.tables = tables
+    engine.dump(dumps, shift, first=True)
+    for _ in range(case["passes"] - case["passes_before"] - case["passes_next"]):
+        engine.dump(dumps, shift)
         engine.run_pass(fields["sweeps"], case["a_ref"], case["a_min"], fields["loop_shift"])
     engine.dumps_before = dumps
     engine.dumps = dumps_next
@@ -216,6 +267,7 @@ def write_case(case, lags, engine, root=ROOT):
     setup[5] = case["P"]
     setup[6] = case.get("flags", 1)
     setup[7] = case.get("passes_before", 0)
+    setup[8] = case.get("passes_next", 0)
     for k in range(cm.CHAINS):
         setup[16 + k] = amplitude_word(case["amplitudes"][k])
         setup[32 + k] = cm.unsigned(case["delays"][k], 32)
@@ -227,7 +279,8 @@ def write_case(case, lags, engine, root=ROOT):
     write_hex(os.path.join(folder, "result.hex"), engine.result_reads())
     if "seq_next" in case:
         write_hex(os.path.join(folder, "seq_next.hex"), case["seq_next"])
-        write_hex(os.path.join(folder, "tables_next.hex"), cm.table_words(engine.tables))
+        write_hex(os.path.join(folder, "tables_next.hex"), cm.table_words(engine.tables_next))
+        write_hex(os.path.join(folder, "avg_boundary.hex"), engine.boundary_reads)
         write_hex(os.path.join(folder, "avg_swap.hex"), engine.swap_reads)
 
 
@@ -345,8 +398,18 @@ def case_list():
     amplitudes = scaled(np.random.default_rng(808), cm.CHAINS, 50, 95)
     delays = [0, -1, -2, 0, -3, 0, -4, -1, 0, 0, -2, 0, -1, -3, 0, -4]
     cases.append(dict(name="swap", seq=base, seq_next=standard_set(131), amplitudes=amplitudes, delays=delays, P=4,
-                      ctrl=control(sweeps=3, loop_shift=1, loop_delay=4), a_ref=3000, a_min=600, passes=10,
-                      passes_before=2))
+                      ctrl=control(sweeps=3, loop_shift=1, loop_delay=4), a_ref=3000, a_min=600, passes=7,
+                      passes_before=2, passes_next=3))
+
+    # swap_paths: the same swap with late and early chains, so that the
+    # last dump of the first set and the straddling dump both hold chips of
+    # the other set. The next set (seed 133) differs from the first in chips
+    # 0 and 255 of every chain, which are the chips that cross.
+    amplitudes = scaled(np.random.default_rng(909), cm.CHAINS, 50, 95)
+    delays = [3, -1, -4, 0, 2, -3, 4, -2, 1, 0, -4, 4, -1, 2, 3, -3]
+    cases.append(dict(name="swap_paths", seq=base, seq_next=standard_set(133), amplitudes=amplitudes, delays=delays,
+                      P=4, ctrl=control(sweeps=3, loop_shift=1, loop_delay=4), a_ref=3000, a_min=600, passes=7,
+                      passes_before=2, passes_next=3))
     return cases
 
 
@@ -423,12 +486,25 @@ def expect(case, engine):
     if name in ("strong_early", "strong_late"):
         side = "a" if name == "strong_early" else "b"
         assert last[7]["A"] > 65535 and last[7][side] > 65535, "%s: magnitudes within 16 bits" % name
-    if name == "swap":
-        assert not any(weak_ever), "swap: a chain turned weak"
+    if name in ("swap", "swap_paths"):
+        assert not any(weak_ever), "%s: a chain turned weak" % name
         lags = len(engine.dumps[0])
         for k in range(cm.CHAINS):
             for l in range(lags):
-                assert engine.dumps[k][l] != engine.dumps_before[k][l], "swap: dump %d %d equal in both sets" % (k, l)
+                assert engine.dumps[k][l] != engine.dumps_before[k][l], "%s: dump %d %d equal in both sets" % (
+                    name, k, l)
+    if name == "swap_paths":
+        # the own dump of every early chain in the last dump of the first
+        # set, and of every late chain in the straddling dump, differs from
+        # the plain dump of its set
+        skew = case["P"] - cm.ctrl_fields(case["ctrl"])["loop_delay"]
+        for k in range(cm.CHAINS):
+            d = case["delays"][k] + skew
+            if d < 0:
+                assert engine.boundary_dumps[k] != engine.dumps_before[k], "swap_paths: early chain %d" % k
+            if d > 0:
+                assert engine.straddle_dumps[k] != engine.dumps[k], "swap_paths: late chain %d" % k
+        assert engine.boundary_reads != engine.swap_reads, "swap_paths: boundary averages"
 
 
 def generate(root=ROOT, report=print):

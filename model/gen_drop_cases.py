@@ -162,10 +162,10 @@ def thresholds_case(seq, lags):
 # cases with register events in the average phase
 
 TOGGLE_P = 40
-TOGGLE_TRIALS = 42
 TOGGLE_RESET_CHAINS = (4, 9, 13)
 TOGGLE_OUTLIERS = (0, 7, 15)
 TOGGLE_RAISED = (1, 2, 3, 5, 6, 8, 10, 11, 12, 14)
+TOGGLE_FIXED = 6
 
 EVENT_TOGGLE = 1 << 0
 EVENT_SWAP_PENDING = 1 << 1
@@ -173,11 +173,22 @@ EVENT_SWAP_BOUNDARY = 1 << 2
 EVENT_STATUS_READ = 1 << 3
 EVENT_THRESHOLD = 1 << 4
 EVENT_RELOAD = 1 << 5
+EVENT_LOWER = 1 << 6
 
 
 def toggle_kind(t):
-    # plain, swap at once, THRESHOLD, plain, RELOAD, STATUS read
-    return "ABCADE"[t % 6]
+    # plain, swap at once, THRESHOLD raised, plain, RELOAD, STATUS read, and
+    # every second time THRESHOLD lowered in place of the second plain run
+    return "ABCADEABCFDE"[t % 12]
+
+
+def toggle_trials(lags):
+    # Enough runs for the bench to drop ENABLE in every cycle of the average
+    # phase and the 4 after it, besides the fixed slots of the first plain
+    # runs. A fall can land only where a clk_reg edge falls, which moves from
+    # run to run, so some runs land on a cycle that is already covered.
+    span = (73 if lags == 2 else 105) + 4
+    return span + TOGGLE_FIXED + 24
 
 
 def toggle_case(seq, lags):
@@ -191,12 +202,19 @@ def toggle_case(seq, lags):
     for k in TOGGLE_RESET_CHAINS:
         thresholds[k] = cm.THRESHOLD_RESET
     quarter = list(thresholds)
+    current = list(thresholds)
     runs = []
     events = []
     raised = None
-    for t in range(TOGGLE_TRIALS):
+    lowered = 0
+    for t in range(toggle_trials(lags)):
         kind = toggle_kind(t)
-        loop_delay = TOGGLE_P + (6 if t % 2 else 0)
+        # The host's clk_reg edges keep nearly the same place against the
+        # phase from run to run, since 4 clk_reg cycles are 11 core cycles
+        # and an edge falls in every third core cycle or so. LOOP_DELAY moves
+        # the phase by 0, 1 and 2 cycles besides 6, so that a fall can land
+        # in every cycle of it.
+        loop_delay = TOGGLE_P + (0, 6, 1, 2)[t % 4]
         ctrl = control(hold=1, reload=1 if kind == "E" else 2, loop_delay=loop_delay)
         run = []
         for s in range(3):
@@ -211,12 +229,26 @@ def toggle_case(seq, lags):
                 event["word"] = EVENT_TOGGLE
                 if kind == "B":
                     event["word"] |= EVENT_SWAP_PENDING
+                if kind == "F":
+                    # a chain that an earlier run raised, 1.1 times larger,
+                    # so that it lies within the raised threshold and past
+                    # the one that the write sets early in the phase, half
+                    # its gate magnitude (set by event_schedule)
+                    busy = set(TOGGLE_OUTLIERS) | {TOGGLE_RAISED[t % len(TOGGLE_RAISED)], raised}
+                    choices = [k for k in TOGGLE_RAISED if k not in busy and current[k] > quarter[k]]
+                    chain = choices[lowered % len(choices)]
+                    lowered += 1
+                    amplitudes[chain] = scaled_by(base[chain], 1.1)
+                    event["word"] |= EVENT_LOWER | chain << 12
+                    event["old"] = current[chain]
+                    current[chain] = 0
                 if kind == "C":
                     raised = TOGGLE_RAISED[(t // 6) % len(TOGGLE_RAISED)]
                     amplitudes[raised] = scaled_by(base[raised], turn)
                     event["word"] |= EVENT_THRESHOLD | raised << 8
                     event["value"] = 8 * quarter[raised]
                     event["old"] = quarter[raised]
+                    current[raised] = event["value"]
                 else:
                     raised = None
                 if kind == "D":
@@ -279,6 +311,10 @@ def event_schedule(seq, lags, case):
                 average.thresholds[(event["word"] >> 8) & 15] = event["value"]
             dump_seq = case["seq_next"] if "straddle" in case and index > case["straddle"] else seq
             dumps = cm.correlation_dumps(dump_seq, amplitudes, case["delays"], lags, skew)
+            if event["word"] & EVENT_LOWER:
+                k = (event["word"] >> 12) & 15
+                event["value"] = cm.gate_magnitude(cm.gate_difference(dumps[k], average.y[k], lags)) // 2
+                average.thresholds[k] = event["value"]
             straddle = case.get("straddle") == index
             action = engine.dump(dumps, fields["avg_shift"], first=(s == 0), straddle=straddle)
             averaged = action == "average"
@@ -411,6 +447,11 @@ def expect_toggle(case, lags):
             k = (word >> 8) & 15
             magnitude = record["magnitude"][k]
             assert record["event"]["old"] < magnitude <= record["event"]["value"], "drop_toggle: raised threshold"
+        if word & EVENT_LOWER:
+            k = (word >> 12) & 15
+            magnitude = record["magnitude"][k]
+            assert record["event"]["value"] < magnitude <= record["event"]["old"], "drop_toggle: lowered threshold"
+            assert record["withheld"][k], "drop_toggle: chain %d not withheld under the lowered threshold" % k
         if record["segment"] == 1 and record["run"] > 0:
             assert not any(record["withheld"]), "drop_toggle: withheld after the rise"
             for k in TOGGLE_RESET_CHAINS:

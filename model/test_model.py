@@ -188,6 +188,31 @@ class Consistency(unittest.TestCase):
                 self.assertEqual(dumps[k][1], (want[0] // 8, want[1] // 8), "chain %d in dump %d" % (j, k))
             say("chain %d at %+d samples agrees with T_%d for all 16 references" % (j, samples, m))
 
+    def test_crossing_dumps(self):
+        print("\nConsistency: dumps across a swap boundary", flush=True)
+        other = gen.standard_set(133)
+        amplitudes = gen.scaled(np.random.default_rng(909), cm.CHAINS, 50, 95)
+        delays = [3, -1, -4, 0, 2, -3, 4, -2, 1, 0, -4, 4, -1, 2, 3, -3]
+        for lags in (3, 2):
+            plain = cm.correlation_dumps(STANDARD, amplitudes, delays, lags)
+            plain_other = cm.correlation_dumps(other, amplitudes, delays, lags)
+            self.assertEqual(gen.crossing_dumps(STANDARD, STANDARD, other, amplitudes, delays, lags, 0, cm.SEGMENT + 8),
+                             plain)
+            self.assertEqual(gen.crossing_dumps(other, STANDARD, other, amplitudes, delays, lags, 0, -8), plain_other)
+            # with every path at delay 0 no chip crosses either boundary
+            zero = [0] * cm.CHAINS
+            self.assertEqual(gen.crossing_dumps(STANDARD, STANDARD, other, amplitudes, zero, lags, 0, cm.SEGMENT),
+                             cm.correlation_dumps(STANDARD, amplitudes, zero, lags))
+            self.assertEqual(gen.crossing_dumps(other, STANDARD, other, amplitudes, zero, lags, 0, 0),
+                             cm.correlation_dumps(other, amplitudes, zero, lags))
+            # one early chain moves the last dump of the old set by its crossing samples only
+            single = [(0, 0)] * cm.CHAINS
+            single[2] = amplitudes[2]
+            last = gen.crossing_dumps(STANDARD, STANDARD, other, single, delays, lags, 0, cm.SEGMENT)
+            alone = cm.correlation_dumps(STANDARD, single, delays, lags)
+            self.assertNotEqual(last[2], alone[2])
+            say("LAGS = %d: no crossing gives the plain dumps, an early chain changes the last dump" % lags)
+
     def test_cases_current(self):
         print("\nCases: tests/cases matches a fresh run of the generator", flush=True)
         root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")

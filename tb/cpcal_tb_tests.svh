@@ -976,14 +976,19 @@
       check_file({folder, "tables_next.hex"}, ok);
     if (ok)
       check_file({folder, "avg_swap.hex"}, ok);
+    if (ok)
+      check_file({folder, "avg_boundary.hex"}, ok);
     if (!ok)
       finish_run();
     $readmemh({folder, "seq_next.hex"}, seq_next_mem);
     $readmemh({folder, "tables_next.hex"}, table_next_mem);
     $readmemh({folder, "avg_swap.hex"}, avg_swap_mem);
+    $readmemh({folder, "avg_boundary.hex"}, avg_boundary_mem);
     passes_before = int'(setup_mem[7]);
-    if (passes_before < 1 || passes_before >= case_passes) begin
-      fail($sformatf("case %s swaps after %0d of %0d passes", case_name, passes_before, case_passes));
+    passes_next = int'(setup_mem[8]);
+    if (passes_before < 1 || passes_next < 1 || passes_before + passes_next >= case_passes) begin
+      fail($sformatf("case %s swaps after %0d and %0d of %0d passes", case_name, passes_before, passes_next,
+                     case_passes));
       finish_run();
     end
   endtask
@@ -999,10 +1004,14 @@
     int unsigned hold_dump;
     int          pass;
     int          mismatches;
+    int          count;
+    int          set_before;
 
+    // The busy run drops the dump at the swap boundary, which swap_paths is
+    // made for, so it runs the swap case
     power_on(1'b0);
     read_version();
-    load_case("swap");
+    load_case(swap_busy ? "swap" : "swap_paths");
     load_swap_files();
     word_check = 1'b1;
 
@@ -1056,6 +1065,8 @@
           note($sformatf("sequence write waited %0d core cycles for the swap", host_ack_cyc - request_cyc));
       end
     end
+    if (!swap_busy)
+      check_boundary_averages();
     reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK) | 32'h2, 32'hFFFF_FFFF, "CTRL after the swap");
     reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00CF, "STATUS after the swap");
     for (int i = 0; i < 4; i++) begin
@@ -1124,42 +1135,115 @@
     while (boundary_count < hold_boundary + 1 || cyc < last_dump_cyc + 300)
       @(negedge clk_reg);
     hold_dump = last_dump_cyc;
+
+    // the first set back in the free set for the second swap
+    count = 0;
+    for (int i = 0; i < 256; i++)
+      if (seq_shadow[(1 - cor_set) * 256 + i] !== seq_mem[i]) begin
+        reg_write(12'(i), seq_mem[i]);
+        count++;
+      end
+    note($sformatf("first set restored in the free set, %0d words written", count));
     reg_write(ADDR_CTRL, case_ctrl);
     wait_passes(pass_count + 1);
     if (pass_dump_cyc <= hold_dump)
       fail($sformatf("a pass used the dump at %0d, taken while HOLD was set", pass_dump_cyc));
 
-    // ENABLE cleared while a swap is pending completes it at once
+    // ENABLE falls and rises with a swap pending. The fall completes the
+    // swap at once and brings the first set back, whose tables are written
+    // before the rise.
+    if (pass_count != passes_before + passes_next)
+      fail($sformatf("%0d passes before the second swap, the case lists %0d", pass_count,
+                     passes_before + passes_next));
     wait_swap_window(300);
+    set_before = cor_set;
     reg_write(ADDR_CTRL, case_ctrl | 32'h4);
-    if (swap_stage == 0)
-      fail("the second swap ended before ENABLE was cleared");
-    reg_write(ADDR_CTRL, case_ctrl & ~32'h7);
+    if (swap_stage != 1)
+      fail("the second swap is not pending before the injector's boundary");
+    reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00CF, "STATUS with the second swap pending");
+    reg_write(ADDR_CTRL, (case_ctrl & ~32'h5) | 32'h2);
+    if (cor_set == set_before || inj_set != cor_set)
+      fail("the bench model did not complete the swap when ENABLE fell");
+    reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK & ~32'h7) | 32'h2, 32'hFFFF_FFFF,
+               "CTRL after ENABLE fell with a swap pending");
     check_status(0, 0);
     data = seq_shadow[(1 - cor_set) * 256 + 12'h011];
     reg_write(12'h011, 32'h0BAD_F00D);
     check_fast("sequence write after the swap completed at once");
     reg_expect(12'h011, 32'h0BAD_F00D, 32'hFFFF_FFFF, "free set word");
     reg_write(12'h011, data);
+    count = 0;
+    for (int i = 0; i < 768; i++)
+      if (table_shadow[i] !== table_mem[i]) begin
+        reg_write(12'(256 + i), table_mem[i]);
+        count++;
+      end
+    note($sformatf("%0d table words of the first set written with ENABLE at 0", count));
 
-    // SWAP while ENABLE is 0 brings the new set back; sequence writes and the
-    // enabling write follow at once, and the words go on from the model
+    // After the rise the injector and the correlators read the first set,
+    // the first dump is discarded and the second loads the averages
+    check_dump_slot = 1'b1;
+    reg_write(ADDR_CTRL, case_ctrl);
+    check_fast("CTRL write that raises ENABLE after the swap completed at once");
+    reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00CF, "STATUS after ENABLE rose");
+    wait_passes(case_passes);
+    stop_engine();
+    check_dump_slot = 1'b0;
+    check_memories();
+    check_status(dumps - (pass_count - pass_base), 0);
+    note($sformatf("%0d passes on set %0d after ENABLE fell and rose with a swap pending",
+                   case_passes - passes_before - passes_next, cor_set));
+
+    // SWAP while ENABLE is 0 completes at once, and sequence writes follow at once
     reg_write(ADDR_CTRL, (case_ctrl & ~32'h7) | 32'h4);
     check_fast("SWAP while ENABLE is 0");
     reg_expect(ADDR_CTRL, (case_ctrl & CTRL_MASK & ~32'h7) | 32'h2, 32'hFFFF_FFFF, "CTRL after SWAP with ENABLE 0");
     check_status(0, 0);
     for (int i = 0; i < 256; i += 15) begin
-      reg_write(12'(i), seq_mem[i]);
+      reg_write(12'(i), seq_next_mem[i]);
       check_fast("sequence write right after SWAP with ENABLE at 0");
     end
-    reg_write(ADDR_CTRL, case_ctrl);
-    check_fast("CTRL write that sets ENABLE after the swap");
-    pass = pass_count;
-    wait_passes(pass + 1);
-    if (pass >= case_passes)
-      fail($sformatf("the swap case lists %0d passes, the run needs %0d", case_passes, pass + 1));
-    stop_engine();
-    check_status(dumps - (pass_count - pass_base), 0);
+  endtask
+
+  // Averages after the dump at the swap boundary, where every early path
+  // carries chips of the next set. They stay in place until the first dump
+  // wholly of the next set loads, because the straddling dump is discarded.
+  task automatic check_boundary_averages();
+    logic [31:0] data;
+    int          order [$];
+    int          early;
+    int          count;
+    int          mismatches;
+    int unsigned deadline;
+    early = 0;
+    for (int pick = 0; pick < 2; pick++)
+      for (int k = 0; k < 16; k++)
+        if ((loop_p + delay[k] < loop_delay) == (pick == 0))
+          for (int a = 0; a < 2 * lags; a++) begin
+            order.push_back(2 * lags * k + a);
+            if (pick == 0)
+              early++;
+          end
+    while (cyc < swap_cor_cyc + 120)
+      @(negedge clk_reg);
+    deadline = swap_cor_cyc + 2 * SEGMENT - 60;
+    count = 0;
+    mismatches = 0;
+    foreach (order[i]) begin
+      if (cyc > deadline)
+        break;
+      reg_read(12'(32'h400 + order[i]), data);
+      count++;
+      if (data !== avg_boundary_mem[order[i]]) begin
+        fail($sformatf("average read 0x%03h after the dump at the swap boundary gave 0x%08h, expected 0x%08h",
+                       32'h400 + order[i], data, avg_boundary_mem[order[i]]));
+        mismatches++;
+      end
+    end
+    if (count < early)
+      fail($sformatf("only %0d of the %0d averages of early chains read before the next set loads", count, early));
+    note($sformatf("%0d averages read after the dump at the swap boundary, %0d of them of early chains, %0d mismatches",
+                   count, early, mismatches));
   endtask
 
   // traffic: random corr_ready and random register accesses over every range while
