@@ -343,9 +343,12 @@ def main():
         if flops:
             chains.append((port, end, flops))
     check(len(chains) == 9, f"{len(chains)} scan chains, planned 9")
-    total = sum(1 for component in components.values() if component["master"].startswith("sg13g2_sdf"))
-    stitched = sum(len(flops) for _, _, flops in chains)
-    check(stitched == total, f"{stitched} of {total} scan flops in chains")
+    scan = [name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")]
+    spares = [name for name in scan if name.startswith("spare_")]
+    stitched = [flop for _, _, flops in chains for flop in flops]
+    check(len(stitched) == len(scan) - len(spares),
+          f"{len(stitched)} of {len(scan) - len(spares)} scan flops in chains, {len(spares)} spare flops left out")
+    check(not any(flop.startswith("spare_") for flop in stitched), "no spare flop in a chain")
     for index, (port, end, flops) in enumerate(chains):
         clocks = {clock_of(flop) for flop in flops}
         expected = f"scan_out[{port[8:-1]}]"
