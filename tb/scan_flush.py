@@ -58,12 +58,15 @@ def main():
         return 1
     say(f"{args.chains}: {sum(lengths.values())} flops in 9 chains")
 
-    # Count the scan flops of the netlist, which the chains must hold between them
-    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", open(args.netlist).read(), re.M))
+    # Count the scan flops of the netlist, which the chains must hold between
+    # them; the spare flops stay out of the chains
+    names = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", open(args.netlist).read(), re.M)
+    spares = sum(1 for name in names if name.startswith("spare_"))
+    flops = len(names) - spares
     if flops != sum(lengths.values()):
-        say(f"FAIL: the netlist holds {flops} scan flops, the chains {sum(lengths.values())}")
+        say(f"FAIL: the netlist holds {flops} scan flops besides {spares} spares, the chains {sum(lengths.values())}")
         return 1
-    say(f"{args.netlist}: {flops} scan flops, all in the chains")
+    say(f"{args.netlist}: {flops} scan flops, all in the chains, and {spares} spare flops")
 
     # Build the cell models from Liberty, the memories as empty boxes
     cells = os.path.join(args.work, "cells.v")
