@@ -368,8 +368,8 @@ spares-check: $(BUILD)/final/cpcal.odb
 # sign-off reports, for the run records
 .PHONY: worst-paths
 worst-paths:
-	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal
-	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop
+	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal --group clk_core
+	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop --group clk_core
 
 # Decap placed after detailed routing, for the Metal1 spacing question; run
 # with BUILD set to a routed build without decap

@@ -44,7 +44,7 @@ def read_paths(report):
     return paths
 
 
-def worst(folder, kind):
+def worst(folder, kind, group=None):
     """Find the worst path of one kind over the corners of one mode's folder."""
     best = None
     reports = sorted(folder.glob(f"*/{kind}.rpt"))
@@ -52,6 +52,8 @@ def worst(folder, kind):
         raise SystemExit(f"worst-paths: no {kind}.rpt under {folder}")
     for report in reports:
         for path in read_paths(report):
+            if group is not None and path.get("group") != group:
+                continue
             if best is None or path["slack"] < best["slack"]:
                 best = dict(path, corner=report.parent.name)
     return best
@@ -73,6 +75,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="sign-off output folder (holds timing/MODE/CORNER)")
     parser.add_argument("--stages", type=int, default=4)
+    parser.add_argument("--group", action="append", default=[],
+                        help="also give the worst setup path of this path group in each mode")
     args = parser.parse_args()
     timing = pathlib.Path(args.run) / "timing"
     modes = sorted(path.name for path in timing.iterdir() if path.is_dir()) if timing.is_dir() else []
@@ -82,6 +86,10 @@ def main():
     for mode in modes:
         setup = worst(timing / mode, "setup")
         print(describe(mode, "setup", setup, args.stages))
+        for group in args.group:
+            path = worst(timing / mode, "setup", group)
+            if path is not None and path is not setup and path["slack"] != setup["slack"]:
+                print(describe(mode, "setup", path, args.stages))
         candidate = worst(timing / mode, "hold")
         if hold is None or candidate["slack"] < hold[1]["slack"]:
             hold = (mode, candidate)
