@@ -224,8 +224,10 @@ Units in the placement
 The picture shows every placed cell coloured by its unit, north up, with the
 die outline and the seven memories outlined and named. ``make picture`` draws
 it from the placed database as ``units.png`` in the place folder of the
-build, and ``doc/units.png`` is a copy of that file. This copy was drawn from
-the placed database of the base at commit c3d7dd4.
+build (``STAGE=final`` draws the final one), and ``doc/units.png`` is a
+copy of that file. This copy was drawn from the final database of the base
+of release 1.2. The spare groups and decap cells take no unit and are not
+coloured.
 
 Synthesis keeps the unit names on the registers only. Every other gate
 therefore takes the unit that most of the registers it feeds belong to, or,
