@@ -38,6 +38,10 @@ run    record                                 commit    WNS slow   TNS    hold f
        with fill
 14     Release 1.1 signed off, drop,          00b65e9   +0.795 ns  0      +0.082 ns  \-        0      1.329 mm2    54.7 %
        with fill
+15     Release 1.2 signed off, base, with     600e521   +0.770 ns  0      +0.090 ns  16        0      1.251 mm2    51.5 %
+       decap and spare cells
+15     Release 1.2 signed off, drop, with     600e521   +0.733 ns  0      +0.090 ns  14        0      1.338 mm2    55.1 %
+       decap and spare cells
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,

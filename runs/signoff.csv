@@ -1,29 +1,29 @@
 name,figure,value
 cpcal,bench_solve_cycles,1508
-cpcal,cell_area_um2,1.23898e+06
+cpcal,cell_area_um2,1.25064e+06
 cpcal,core_area_um2,2.77799e+06
 cpcal,die_area_um2,2.81896e+06
 cpcal,excepted_endpoints,9636
 cpcal,exceptions,16
-cpcal,hold_slack_ns,0.067082
+cpcal,hold_slack_ns,0.089517
 cpcal,max_delays_ns,32
 cpcal,period_ns,7.2727
-cpcal,power_mw,29.9819
-cpcal,setup_slack_ns,0.683107
-cpcal,synth_cells,63356
-cpcal,timed_endpoints,49796
-cpcal,wire_length_um,4.05532e+06
+cpcal,power_mw,29.4992
+cpcal,setup_slack_ns,0.769949
+cpcal,synth_cells,63360
+cpcal,timed_endpoints,49798
+cpcal,wire_length_um,4.10455e+06
 cpcal_drop,bench_solve_cycles,1512
-cpcal_drop,cell_area_um2,1.32927e+06
+cpcal_drop,cell_area_um2,1.33818e+06
 cpcal_drop,core_area_um2,2.77799e+06
 cpcal_drop,die_area_um2,2.81896e+06
 cpcal_drop,excepted_endpoints,12556
 cpcal_drop,exceptions,16
-cpcal_drop,hold_slack_ns,0.082201
+cpcal_drop,hold_slack_ns,0.089611
 cpcal_drop,max_delays_ns,32
 cpcal_drop,period_ns,7.2727
-cpcal_drop,power_mw,36.2518
-cpcal_drop,setup_slack_ns,0.794985
-cpcal_drop,synth_cells,67073
-cpcal_drop,timed_endpoints,54414
-cpcal_drop,wire_length_um,4.31864e+06
+cpcal_drop,power_mw,35.0387
+cpcal_drop,setup_slack_ns,0.732593
+cpcal_drop,synth_cells,67405
+cpcal_drop,timed_endpoints,54416
+cpcal_drop,wire_length_um,4.36711e+06
