@@ -268,12 +268,20 @@ kind of cell in the design.
 Density and extra rules
 -----------------------
 
-The density deck (``signoff/cpcal_density.toml --only drc``) was running on
-a copy of 1.2's filled base when this record was written. On release 1.1's
-base stream filled by the new script it failed one rule only, TM2.c (global
-TopMetal2 density at least 25 %, 0.000 % measured), as expected with no
-TopMetal2 fill; every other density rule passed (Activ 36.6 %, Metal1 to
-Metal5 41.0 to 50.1 %, TopMetal1 31.4 %).
+The density deck (``signoff/cpcal_density.toml --only drc``) ran on a copy
+of 1.2's filled base, whose DEF is byte-identical to the clone's, in
+1,565 s. It failed one rule only, as expected with no TopMetal2 on the
+block:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1565 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1026.96, 687.96) in cpcal
+
+TM2.c is met by the chip's TopMetal2 fill over the block, which the
+integration guide asks for. Every other rule of the main and density decks
+passed. The drop's deck (``signoff/cpcal_drop_density.toml``) gave the same
+result on a copy of the drop's filled GDS in 1,714 s: TM2.c alone failed.
 
 The extra rules (``signoff/cpcal_extra.toml --only drc``) were started on a
 copy of the working tree's filled base, whose DEF is byte-identical to the
@@ -296,13 +304,19 @@ The block's smallest metal fill piece is 1.03 um2, larger than the kit's own
 square. The wording in the kit's layout rules document was not read, since
 its text could not be extracted on this machine.
 
+Proofs
+------
+
+The proofs ran on the new RTL in a worktree of the same files, outside the
+sign-off runs, and all passed: ``make cover-formal`` (9 jobs, against
+release 1.1), ``make gating-formal`` (10 jobs) and
+``make drop-gating-formal`` (2 jobs, against release 1.0),
+``make formal`` (with the mutated average unit taken from the new RTL) and
+``make drop-formal``. Each wrong task failed as it must.
+
 What was not done
 -----------------
 
-* The proofs against release 1.0 (``make gating-formal``) were run again on
-  the new RTL outside this run and passed (10 jobs). ``make drop-gating-formal``
-  had not finished when this record was written. ``make formal`` passed on the new
-  average unit. ``make cover-formal`` passed (9 jobs) before the layout.
 * The abstract's pin cut-outs were not tried in a chip router.
 * The spare groups reach every logic cell within 205.6 um (base) and
   205.9 um (drop), checked at 210 um against a reach of about 200 um. The
