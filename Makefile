@@ -408,3 +408,36 @@ $(DROP_SRC)/applied: $(DROP_SRC)/inputs
 
 drop-%: $(DROP_SRC)/applied floorplan
 	$(MAKE) --no-print-directory REVISION=drop BUILD=$(DROP_BUILD) $*
+
+# ---------------------------------------------------------------------------
+# Revision 3: a metal-only change of the final drop. Its sources are the
+# drop's with the patches of eco/metal/ applied to a copy (RTL, testbench and
+# model), and its layout is the drop's final layout with spare cells rewired.
+
+ECO_BUILD := build/drop_eco
+ECO_SRC := $(ECO_BUILD)/src
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs: $(DROP_SRC)/inputs $(wildcard model/*.py) $(wildcard eco/metal/*.patch) FORCE
+	$(stamp)
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs $(DROP_SRC)/applied
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r $(DROP_SRC)/rtl $(DROP_SRC)/tb $(ECO_SRC)/
+	cp -r model $(ECO_SRC)/
+	for patch in $(sort $(wildcard eco/metal/*.patch)); do \
+		echo "drop_eco: applying $$patch"; \
+		patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL, which equivalence compares the layout with
+ECO_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/metal/design.json'))['files']))")
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/cpcal.v
+$(ECO_BUILD)/synth/inputs: $(ECO_SRC)/applied constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ echo "LAGS=$(LAGS)"; sha256sum $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk | cut -d' ' -f1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_BUILD)/synth/cpcal.v: $(ECO_BUILD)/synth/inputs
+	$(SYNTH) $(ECO_BUILD)/synth $(LAGS) constraints/func.sdc $(THREADS) $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1
