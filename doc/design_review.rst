@@ -17,7 +17,7 @@ run of the testbench by its test name, and a bench case is one of the cases
 under ``tests/cases`` run by the bench. A layout run is a record in
 ``runs/``. DR-5 and DR-20 to DR-29 belong to the final drop, whose bench
 runs carry a ``+drop=`` part after the base test (for example run workload
-with ``+drop=outlier``).
+with ``+drop=outlier``), and DR-30 to DR-34 belong to revision 3.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +294,78 @@ specification alone, against the requirements, and were fixed in
        and run traffic with ``+drop=toggle`` (7 STATUS reads racing
        reloads)
 
+Review of revision 3
+--------------------
+
+Revision 3 changes the drop's register bank with spare cells rewired on
+Metal1 to Metal3, as :doc:`spec` describes under Revision 3 and
+:doc:`floorplan` under Gate map of revision 3. Its findings concern the proof
+that the rewired layout matches the patched RTL, the spare cells and nets
+that the change can use, the wires that it may move, the layout that it
+starts from, and the cases that check the new function. The checks in the
+table are those of revision 3 (sign-off configuration ``cpcal_drop_eco``).
+The fix of DR-26 does not apply to revision 3, because software written for
+the base runs on it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - A sequence read is in state READ2 with req_addr = 0x804. An RTL that
+       sets VERSION to 3 in its case statement loads core_rdata[0] from the
+       memory (0) there, while the OR term that follows the register and
+       memory select in the gates loads 1. The state cannot be reached, so
+       the bench passes, but the equivalence checks (equiv and rtl) fail.
+     - serious
+     - The RTL patch takes the form of the gates. VERSION stays 2 in the
+       case statement, and the address term is ORed into bit 0 after the
+       select.
+     - equiv and rtl on the rewired netlist before routing
+   * - DR-31
+     - Synthesis leaves no net for the VERSION address. The 0x804 decode is
+       merged into read-data bits 1 and 9 under generated names. Built again
+       from the twelve address nets it takes 12 two-input gates, more than
+       the 10 such cells of one spare group, and it loads the nets of the
+       drop's worst shift-mode crossing path (+1.407 ns).
+     - moderate
+     - A gate map names the groups, cells and nets, and the VERSION term
+       takes two groups.
+     - path slack in both modes at the slow corner, fanout and slew on the
+       tapped nets
+   * - DR-32
+     - An incremental reroute moves neighbouring wires and clock trunks as
+       well, which changes the Metal4 and Metal5 masks and the clock slew
+       and hold. The flow's antenna repair inserts diodes, which are new
+       cells.
+     - moderate
+     - Only the changed nets are routed, on Metal1 to Metal3, with every
+       other net held. Antennas are mended with jumpers alone. The frozen
+       check's layer list names Metal4, Metal5, TopMetal1 and their vias.
+     - frozen check with those layers, nets_rerouted equal to the changed
+       nets, per-layer GDS comparison
+   * - DR-33
+     - The reference layout is a rebuild, not the release. If a shared flow
+       file changes while the ECO stage is added, the change is laid on a
+       different drop, and the frozen check and the layer comparison both
+       pass against that rebuild.
+     - moderate
+     - Digests of release 1.2's final DEF and of each of its GDS layers are
+       committed, and the ECO stage stops on a mismatch.
+     - digest check, with a drop rebuilt with one setting changed as the
+       input it must fail on
+   * - DR-34
+     - The model and the bench cases write RELOAD with bit 31 clear. The
+       drop's cases write RELOAD = 3 and 0 that way and expect them to
+       load, but RELOAD stays 8 on the changed RTL. No case drives the
+       base-style software that the change is made for.
+     - moderate
+     - The model and the case generators are patched with the RTL. A new
+       case drives base-style CTRL writes, and a locked-out chain recovers
+       in it at RELOAD = 8.
+     - that case at LAGS = 2 and 3, on the RTL and on revision 3's netlist

@@ -452,3 +452,43 @@ ports, pins, pin order and outline to the base's final layout.
 The drop's placement by unit, in the colours of the base's picture above. The
 gate's thresholds and counters sit in the register bank, in the middle of
 the die, and the average unit reaches from u_avg to it.
+
+Gate map of revision 3
+----------------------
+
+Revision 3 is the drop's final layout of release 1.2 with spare cells
+rewired on Metal1 to Metal3. No cell is added, removed, moved or resized, so
+every layer below Metal1 is the drop's, and the frozen check holds every
+layer from Via3 up to the drop's as well. Four 2-input multiplexers hold
+``RELOAD`` when ``CTRL`` bit 31 is 0. Bit 0 of the read-data register gets an
+OR term that decodes address 0x804 afresh from the twelve held address bits,
+because synthesis leaves no net for that address. The change uses the spare
+groups nearest the register bank, which lies near the middle of the die, and
+the ``VERSION`` term takes two of them.
+
+The first table maps every spare cell that revision 3 uses. The second lists
+what each of those groups has left for a later change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 28 24 12
+
+   * - group
+     - cell
+     - function
+     - input nets
+     - output net
+   * -
+     -
+     -
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - group
+     - cells left
+   * -
+     -

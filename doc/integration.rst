@@ -148,10 +148,11 @@ average and results memories can only be read.
 Views
 -----
 
-``make views`` builds these views for each revision, the base's in
-``build/views`` and the final drop's in ``build/drop/views``. Each corner's
-Liberty and SPEF are written in a session with that corner alone, so the fast
-view holds the fast corner's clock-to-output delays.
+``make views`` builds these views for the base in ``build/views`` and for
+the final drop in ``build/drop/views``, and ``make eco-views`` builds revision
+3's in ``build/drop_eco/views``, with the base's pins in its LEF. Each
+corner's Liberty and SPEF are written in a session with that corner alone, so
+the fast view holds the fast corner's clock-to-output delays.
 
 ============  ============================================================
 view          content
@@ -170,11 +171,13 @@ SDC           constraints for the func and the shift mode
 Revisions
 ---------
 
-There are two revisions, the base and the final drop. They have the same
-outline, the same pins (``make views`` compares the two LEFs pin by pin) and
-the same power grid and supply feed points, so you can swap one set of views
-for the other without changing the chip. Software tells them apart by the
-revision number in ``VERSION`` (1 for the base, 2 for the final drop).
+There are three revisions: the base, the final drop and revision 3, which is
+the final drop changed on the metal layers alone. They have the same outline,
+the same pins (``make views`` compares the base's and the drop's LEFs pin by
+pin) and the same power grid and supply feed points, so you can swap one set
+of views for another without changing the chip. Software tells them apart by
+the revision number in ``VERSION`` bits 7:0 (1 for the base, 2 for the final
+drop, 3 for revision 3).
 
 The final drop adds an outlier gate to the average unit. A chain whose new
 dump differs from its average by more than the chain's threshold is not
@@ -196,7 +199,14 @@ STATUS 31:24      R       RELOADS, reloads over all chains, wrapping, cleared on
 ================  ======  ============================================================
 
 Because the counters are never cleared, software takes the difference of two
-reads modulo 256, and no count is lost between a read and a clear. Software
-written for the base writes 0 to ``CTRL.RELOAD`` and so turns the recovery
-rule off: set the field when you write ``CTRL`` on the drop. With every
+reads modulo 256, and no count is lost between a read and a clear. With every
 threshold at its reset value the drop averages exactly as the base does.
+
+Revision 3 has the drop's function except for its revision number and ``CTRL``
+bit 31 (``RELOAD_WRITE``), which :doc:`spec` describes under Revision 3. A
+``CTRL`` write loads ``RELOAD`` only when that bit is set. On the final drop
+every ``CTRL`` write loads ``RELOAD``, so software written for the base, which
+writes 0 there, turns the recovery rule off. On revision 3 such software runs
+unchanged, and ``RELOAD`` keeps its reset value of 8 unless software writes it
+with bit 31 set. Software written for the drop that changes ``RELOAD`` must
+set bit 31 in that write on revision 3.

@@ -150,7 +150,9 @@ Register map
 ------------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
-Read-only locations ignore writes.
+Read-only locations ignore writes. Revision 3 is the final drop with a change
+to ``CTRL`` and ``VERSION`` alone, so what this page gives for the final drop
+holds for revision 3 unless a row names revision 3.
 
 =============  ======  =====================================================
 address        access  contents
@@ -176,19 +178,21 @@ word are both kept.
 CTRL
 ~~~~
 
-=======  ==========  =====  ======================================================
-bits     field       reset  meaning
-=======  ==========  =====  ======================================================
-0        ENABLE      0      injector, correlators and engine run
-1        HOLD        0      averages only; no solve, result pass or correction word
-2        SWAP        0      write 1 to swap the sequence sets; reads 1 while pending
-5:4      SWEEPS      2      Gauss-Seidel sweeps; 0 runs one sweep
-11:8     AVG_SHIFT   4      average weight 2**-AVG_SHIFT
-15:12    LOOP_SHIFT  2      delay smoothing 2**-LOOP_SHIFT
-23:16    LOOP_DELAY  0      samples from chip bus to coupled sum, taken when ENABLE rises
-27:24    RELOAD      8      final drop: consecutive withheld dumps after which a chain
-                            reloads its average, 0 for never; base: reads 0
-=======  ==========  =====  ======================================================
+=======  ============  =====  ======================================================
+bits     field         reset  meaning
+=======  ============  =====  ======================================================
+0        ENABLE        0      injector, correlators and engine run
+1        HOLD          0      averages only; no solve, result pass or correction word
+2        SWAP          0      write 1 to swap the sequence sets; reads 1 while pending
+5:4      SWEEPS        2      Gauss-Seidel sweeps; 0 runs one sweep
+11:8     AVG_SHIFT     4      average weight 2**-AVG_SHIFT
+15:12    LOOP_SHIFT    2      delay smoothing 2**-LOOP_SHIFT
+23:16    LOOP_DELAY    0      samples from chip bus to coupled sum, taken when ENABLE rises
+27:24    RELOAD        8      final drop: consecutive withheld dumps after which a chain
+                              reloads its average, 0 for never; base: reads 0
+31       RELOAD_WRITE  \-     revision 3: 1 loads RELOAD from bits 27:24 of the same write,
+                              0 leaves RELOAD as it is, reads 0; base and final drop: reads 0
+=======  ============  =====  ======================================================
 
 Other bits read 0. A CTRL write with SWAP = 1 also sets HOLD, whatever the
 written HOLD bit is. A write with SWAP = 0 never cancels a pending swap.
@@ -212,8 +216,8 @@ bits     field      meaning
 VERSION
 ~~~~~~~
 
-Bits 7:0 give the revision (1 for the base, 2 for the final drop), bits 11:8
-give ``LAGS``.
+Bits 7:0 give the revision (1 for the base, 2 for the final drop, 3 for
+revision 3), bits 11:8 give ``LAGS``. The other bits read 0.
 
 Where requests meet
 -------------------
@@ -228,6 +232,8 @@ ENABLE cleared while a swap is pending  the swap completes at once
 table access during solve or result     waits until the result phase ends
 average or results SRAM read            waits for the idle phase, or for the result pass to wait on the queue
 CTRL write during a pass                takes effect at once; HOLD and ENABLE are sampled when the average phase ends
+SWAP and RELOAD_WRITE in one write      revision 3: both take effect; RELOAD loads at the write, and the swap
+                                        starts and sets HOLD as for any SWAP write
 STATUS write and a counter increment    in one cycle, the clear wins
 A_REF or A_MIN written during a pass    the new value may apply from any chain of that pass onwards
 LOOP_DELAY written while ENABLE = 1     applies at the next rise of ENABLE
@@ -244,7 +250,10 @@ average SRAM read after withheld dump   final drop: in the idle phase that follo
                                         read their new averages
 RELOAD changed in average phase         final drop: each chain's check in that phase uses the old or the new
                                         value (order is free); a chain whose consecutive count already reaches
-                                        the new value reloads at its next withheld dump
+                                        the new value reloads at its next withheld dump. Revision 3: only a
+                                        CTRL write with RELOAD_WRITE = 1 changes RELOAD, and it does so as in
+                                        the final drop. After a write with RELOAD_WRITE = 0 every check uses
+                                        the value that RELOAD held before it
 swap at once during average phase       final drop: the clear is held until the phase's last write slot, so
                                         every chain of the phase is gated on the loaded bits it started with
 ENABLE toggled during average phase     final drop: the phase completes with the gate; the clear of the first

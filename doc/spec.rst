@@ -577,9 +577,9 @@ up to 7 outlier segments is rejected whole, while a chain that has lost
 track recovers within 9 averaged segments (134 us when no dump is dropped).
 Every clear of the loaded bits (``rst_core_n``, a swap, the straddling dump,
 the first dump after ``ENABLE`` rises) also clears every ``c[k]``. Note that
-``RELOAD`` lies in ``CTRL``, so every ``CTRL`` write sets it. Software written
-for the base, which writes 0 to those bits, turns the second rule off, and
-must be changed to write the wanted value.
+``RELOAD`` lies in ``CTRL``, so in the drop every ``CTRL`` write sets it, and
+software written for the base, which writes 0 to those bits, turns the second
+rule off. Revision 3 runs such software unchanged (see `Revision 3`_).
 
 A clear of the loaded bits and consecutive counts that comes while an average
 phase runs (from the discarded first dump after ``ENABLE`` rises, or from a
@@ -685,8 +685,32 @@ reset          effect on the gate, with the other domain running
 =============  =====================================================================
 rst_core_n     every ``THRESHOLD`` to 0x1FFFFFF, ``RELOAD`` to 8, the withheld
                counters, consecutive counts and ``STATUS.RELOADS`` to 0, loaded
-               bits cleared
+               bits cleared. In revision 3 ``RELOAD`` goes to 8 also when the reset
+               interrupts a ``CTRL`` write, whatever that write's bit 31
 rst_reg_n      nothing of the gate changes. A threshold or ``CTRL`` write that the
                core has started completes. A counter read whose acknowledge is
                discarded loses no count, because a read does not clear
 =============  =====================================================================
+
+Revision 3
+----------
+
+Revision 3 is the final drop changed on the metal layers alone (release 1.3),
+and ``VERSION`` reads revision 3 in it. It is built from the drop's final
+layout by rewiring spare cells, as :doc:`floorplan` describes under Gate map
+of revision 3. Everything that this document gives for the drop holds for
+revision 3 unless it names revision 3.
+
+``CTRL`` bit 31 is ``RELOAD_WRITE``. A ``CTRL`` write loads ``RELOAD`` from
+bits 27:24 only when bit 31 is 1, and leaves ``RELOAD`` as it is when bit 31
+is 0. Every other field of ``CTRL`` is written by every ``CTRL`` write, as in
+the drop, and bit 31 reads 0.
+
+Software written for the base leaves bit 31 at 0, so on revision 3 it runs
+unchanged, and ``RELOAD`` keeps its reset value unless software writes it
+with bit 31 set.
+
+A ``CTRL`` write with ``RELOAD_WRITE`` set is a ``RELOAD`` write of the drop
+in every other respect. During an average phase it follows the rule given
+under RELOAD written during a pass, and a write that sets ``SWAP`` as well
+does both, as :doc:`interface` tabulates under Where requests meet.
