@@ -12,6 +12,8 @@ VIA_LAYERS = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Via3"
 PIN_MARGIN = 100
 VIA_PAD = 150
 BRIDGE_VIA = "Via2_YX"
+PAD_HALF = 105
+NOTCH_REACH = 600
 
 
 def say(message):
@@ -404,6 +406,17 @@ def merge(design, plan, pins_text):
             if near_y != y:
                 elements.append(f"{layer} ( {x} {near_y} ) ( * {y} )")
         elements.append(f"Metal2 ( {x} {y} ) {BRIDGE_VIA}")
+
+        # Fill the notch that a 0.2 um wire leaves between this via's Metal2
+        # pad and another via's close by on the same vertical track
+        for element in net["elements"] + parent["elements"]:
+            words = element.split()
+            if len(words) != 6 or not re.match(r"Via[12]_", words[5]) or words[1] != "(":
+                continue
+            vx, vy = int(words[2]), int(words[3])
+            if vx == x and 0 < abs(vy - y) <= NOTCH_REACH:
+                low = min(y, vy)
+                elements.append(f"Metal2 ( {x} {low} ) RECT ( -{PAD_HALF} 0 {PAD_HALF} {abs(vy - y)} )")
         parent["pins"] += [pin for pin in net["pins"] if pin[0] != "PIN"]
         parent["elements"] += elements
         design.remove(tap)

@@ -161,12 +161,17 @@ proc add_gate {name master inputs {anchor ""}} {
 }
 
 # RELOAD holds unless bit 31 of the write is set
+# Bit 31 reaches the four selects through a spare buffer among them, since
+# the register that holds it cannot drive the whole way alone (300 fF).
+set hold_places {}
 for {set bit 0} {$bit < 4} {incr bit} {
     set flop [lindex $reload_flops $bit]
     add_gate reload_hold_$bit sg13g2_mux2_1 [list A0 [[$flop findITerm Q] getNet] A1 [lindex $reload_data $bit] \
-        S $write_enable] [pin_centre [$flop findITerm D]]
+        S reload_write] [pin_centre [$flop findITerm D]]
     dict set moves reload_hold_$bit [list $flop D]
+    lappend hold_places [dict get $gate_places reload_hold_$bit]
 }
+add_gate reload_write sg13g2_buf_1 [list A $write_enable] [centre_of $hold_places]
 
 # Address 0x804: bits 11 and 2 set, the other ten clear
 set zero_pairs {{3 4} {7 9} {1 8} {10 0} {5 6}}
