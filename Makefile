@@ -270,6 +270,10 @@ CI_EARLY = signoff run signoff/cpcal.toml --early $(BUILD)/place/cpcal.def --out
 CI_DROP_FUNCTION = $(MAKE) --no-print-directory drop-src && \
 	signoff run signoff/cpcal_drop.toml -j 8 --only lock,design,bench --out $(BUILD)/signoff/ci-drop-function
 CI_DROP_EARLY = signoff run signoff/cpcal_drop.toml --early $(DROP_BUILD)/place/cpcal.def --out $(BUILD)/signoff/ci-drop-early
+CI_ECO_FUNCTION = $(MAKE) --no-print-directory eco-src && \
+	signoff run signoff/cpcal_drop_eco.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-eco-function
+CI_ECO_EARLY = $(MAKE) --no-print-directory eco-synth && \
+	signoff run signoff/cpcal_drop_eco.toml --early build/drop_eco/synth/cpcal.v --out $(BUILD)/signoff/ci-eco-early
 define ci_step
 	@echo "ci: $(1) started"; \
 	start=$$(date +%s); \
@@ -302,6 +306,9 @@ ci:
 	$(call ci_step,drop-equiv,$(MAKE) --no-print-directory drop-equiv)
 	$(call ci_step,drop-early,$(CI_DROP_EARLY))
 	$(call ci_step,drop-floorplan,$(MAKE) --no-print-directory drop-check)
+	$(call ci_step,eco-model,$(MAKE) --no-print-directory eco-model-test)
+	$(call ci_step,eco-function,$(CI_ECO_FUNCTION))
+	$(call ci_step,eco-early,$(CI_ECO_EARLY))
 	@echo "ci: every step passed"
 	@cat $(CI_LOG)/times.txt
 
@@ -450,6 +457,7 @@ $(ECO_BUILD)/synth/cpcal.v: $(ECO_BUILD)/synth/inputs
 # Spares whose pins other wires cross are left out and the edit runs again,
 # four rounds at most (metal_eco_route.tcl exits 3 for another round).
 include flow/eco_layout.mk
+include tests/eco.mk
 
 ECO_SCRIPTS := flow/metal_eco_edit.tcl flow/metal_eco.py flow/metal_eco_route.tcl flow/metal_eco_check.tcl tools/eco.tcl
 .PHONY: eco eco-gds eco-views

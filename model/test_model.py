@@ -219,7 +219,8 @@ class Consistency(unittest.TestCase):
         with tempfile.TemporaryDirectory() as fresh:
             gen.generate(fresh, report=lambda line: None)
             folders = sorted(os.listdir(fresh))
-            base_folders = [name for name in os.listdir(root) if not name.endswith(".rst") and not name.startswith("drop_")]
+            base_folders = [name for name in os.listdir(root)
+                            if not name.endswith(".rst") and not name.startswith(("drop_", "eco_"))]
             self.assertEqual(sorted(base_folders), folders)
             for folder in folders:
                 names = sorted(os.listdir(os.path.join(fresh, folder)))

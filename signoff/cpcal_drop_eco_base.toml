@@ -21,3 +21,36 @@ start = "build/drop/final/cpcal.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision 3 is built from the drop's final layout by rewiring spare cells on Metal1 to Metal3"
+
+# Mutants of revision 3's two changed statements in the bench's copy of
+# reg_bank.v: the RELOAD load under RELOAD_WRITE and the VERSION term
+[[fault]]
+patch = "tests/faults/eco_reload_any_write.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_reload_inverted.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_reload_never.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_reload_bit30.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_stuck0.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_stuck1.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_addr_bit0.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_addr_bit4.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_addr_bit11.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/faults/eco_version_wrong_address.patch"
+fails = "bench"

@@ -66,8 +66,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +drop=outlier",
-      "+test=reset_core +seed=2 +drop=reset_core",
-      "+test=reset_reg +seed=3 +drop=reset_reg,reset_reg:loading",
+      "+test=reset_core +seed=2 +drop=reset_core +eco=resets",
+      "+test=reset_reg +seed=3 +drop=reset_reg,reset_reg:loading +eco=reload,version",
       "+test=resets_both +seed=4 +drop=resets_both",
       "+test=swap +seed=5 +drop=loading",
       "+test=stall +seed=6 +drop=wrap",
