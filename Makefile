@@ -464,8 +464,11 @@ ECO_SCRIPTS := flow/metal_eco_edit.tcl flow/metal_eco.py flow/metal_eco_route.tc
 eco: $(ECO_BUILD)/final/cpcal.odb
 eco-gds: $(ECO_BUILD)/final/cpcal.gds
 
+# At the top level only: in the drop's own make these are its final stages
+ifneq ($(REVISION),drop)
 $(DROP_BUILD)/final/cpcal.odb $(DROP_BUILD)/final/cpcal.gds:
 	$(MAKE) --no-print-directory drop-gds
+endif
 
 $(ECO_BUILD)/final/inputs: $(DROP_BUILD)/final/cpcal.odb $(DROP_BUILD)/final/cpcal.gds $(ECO_DIGEST) \
 		$(ECO_SCRIPTS) flow/config.tcl tools/tools.mk FORCE
