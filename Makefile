@@ -373,12 +373,13 @@ spares-check: $(BUILD)/final/cpcal.odb
 	python3 flow/spare_decap.py $(DROP_BUILD)/final/cpcal.def --lef $(STDCELL_LEF) --liberty $(TYPICAL_LIB) \
 		--same-as $(BUILD)/final/cpcal.def
 
-# Worst setup path of each mode and worst hold path, from both revisions'
+# Worst setup path of each mode and worst hold path, from every revision's
 # sign-off reports, for the run records
 .PHONY: worst-paths
 worst-paths:
 	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal --group clk_core
 	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop --group clk_core
+	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop_eco --group clk_core
 
 # Decap placed after detailed routing, for the Metal1 spacing question; run
 # with BUILD set to a routed build without decap

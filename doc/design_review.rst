@@ -326,7 +326,8 @@ the base runs on it unchanged.
      - The RTL patch takes the form of the gates. VERSION stays 2 in the
        case statement, and the address term is ORed into bit 0 after the
        select.
-     - equiv and rtl on the rewired netlist before routing
+     - equiv and rtl of ``cpcal_drop_eco`` on the rewired layout (run 16,
+       and on its first trial layout before the last routing round)
    * - DR-31
      - Synthesis leaves no net for the VERSION address. The 0x804 decode is
        merged into read-data bits 1 and 9 under generated names. Built again
@@ -334,10 +335,12 @@ the base runs on it unchanged.
        the 10 such cells of one spare group, and it loads the nets of the
        drop's worst shift-mode crossing path (+1.407 ns).
      - moderate
-     - A gate map names the groups, cells and nets, and the VERSION term
-       takes two groups.
-     - path slack in both modes at the slow corner, fanout and slew on the
-       tapped nets
+     - A gate map names the groups, cells and nets. The VERSION term takes
+       14 cells in five groups, its decode beside the held address
+       registers.
+     - slack and electrical checks of run 16 in both modes at the slow
+       corner (the first trial found bit 31's register at 338.5 fF, now
+       buffered)
    * - DR-32
      - An incremental reroute moves neighbouring wires and clock trunks as
        well, which changes the Metal4 and Metal5 masks and the clock slew
@@ -345,10 +348,13 @@ the base runs on it unchanged.
        cells.
      - moderate
      - Only the changed nets are routed, on Metal1 to Metal3, with every
-       other net held. Antennas are mended with jumpers alone. The frozen
-       check's layer list names Metal4, Metal5, TopMetal1 and their vias.
-     - frozen check with those layers, nets_rerouted equal to the changed
-       nets, per-layer GDS comparison
+       other wire fixed, and a net that gains pins is tapped on its own
+       Metal2 or Metal3 wire. Antennas are checked after the taps are
+       joined, and none needs a jumper or a diode. The frozen check's layer
+       list names Via3 and every layer above it.
+     - frozen check with those layers, ``flow/metal_eco.py compare``
+       (only nets whose pins changed have new wire), ``make eco-xor``
+       (run 16)
    * - DR-33
      - The reference layout is a rebuild, not the release. If a shared flow
        file changes while the ECO stage is added, the change is laid on a
@@ -357,8 +363,9 @@ the base runs on it unchanged.
      - moderate
      - Digests of release 1.2's final DEF and of each of its GDS layers are
        committed, and the ECO stage stops on a mismatch.
-     - digest check, with a drop rebuilt with one setting changed as the
-       input it must fail on
+     - ``make eco-digest-check`` at the start of ``make eco``, seen to fail
+       on the drop's GDS filled with one fill setting changed and on its
+       DEF with one line changed
    * - DR-34
      - The model and the bench cases write RELOAD with bit 31 clear. The
        drop's cases write RELOAD = 3 and 0 that way and expect them to
@@ -368,4 +375,6 @@ the base runs on it unchanged.
      - The model and the case generators are patched with the RTL. A new
        case drives base-style CTRL writes, and a locked-out chain recovers
        in it at RELOAD = 8.
-     - that case at LAGS = 2 and 3, on the RTL and on revision 3's netlist
+     - cases ``eco_outlier`` and ``eco_loading`` in the bench and in gate
+       simulation of the final netlist (LAGS = 2, run 16). LAGS = 3 is not
+       shown: ``make eco-lags3`` fails before its revision 3 checks

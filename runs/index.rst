@@ -42,7 +42,14 @@ run    record                                 commit    WNS slow   TNS    hold f
        decap and spare cells
 15     Release 1.2 signed off, drop, with     600e521   +0.733 ns  0      +0.090 ns  14        0      1.338 mm2    55.1 %
        decap and spare cells
+16     Release 1.3: revision 3 by metal       f7ff81d   +0.733 ns  0      +0.090 ns  \-        0      1.338 mm2    55.1 %
+       change, signed off with both
+       revisions rebuilt byte for byte
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
+
+Run 16 rebuilt the base and the drop with DEFs byte-identical to run 15's,
+and routed only revision 3's changed nets, so it has no global-route
+overflow of its own.
 
 Run 4 is a placement only (flow slack at the slow corner, with ideal clocks,
 scan flops, 5 % OCV and 220 ps of uncertainty); its ``LAGS`` = 3 twin placed

@@ -27,3 +27,17 @@ cpcal_drop,setup_slack_ns,0.732593
 cpcal_drop,synth_cells,67405
 cpcal_drop,timed_endpoints,54416
 cpcal_drop,wire_length_um,4.36711e+06
+cpcal_drop_eco,bench_solve_cycles,1512
+cpcal_drop_eco,cell_area_um2,1.33818e+06
+cpcal_drop_eco,core_area_um2,2.77799e+06
+cpcal_drop_eco,die_area_um2,2.81896e+06
+cpcal_drop_eco,excepted_endpoints,12556
+cpcal_drop_eco,exceptions,16
+cpcal_drop_eco,hold_slack_ns,0.089611
+cpcal_drop_eco,max_delays_ns,32
+cpcal_drop_eco,period_ns,7.2727
+cpcal_drop_eco,power_mw,35.0424
+cpcal_drop_eco,setup_slack_ns,0.732593
+cpcal_drop_eco,synth_cells,67334
+cpcal_drop_eco,timed_endpoints,54416
+cpcal_drop_eco,wire_length_um,4.37795e+06
