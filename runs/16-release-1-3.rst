@@ -134,13 +134,16 @@ revision 3 the density deck failed TM2.c alone (1,382 s).
 The extra rules on revision 3's filled GDS were started at 07:50 beside
 the record run and ended by the out-of-memory killer after 2,030 s (they
 had the highest kill priority, so the sign-off runs went on). A second run
-started at 08:38 had not finished when this record was written.
+started at 08:38 on one core had not finished at 10:37.
 
 
 What was not run or not met
 ---------------------------
 
-* ``make signoff RELEASE=1`` was not run at 1.3, for lack of time.
+* ``make signoff RELEASE=1`` was not run at 1.3, for lack of time. The
+  sign-off command with ``--release`` on revision 3 alone, started at 09:46
+  in the same checkout, had passed 27 checks and failed none at 10:37, and had
+  not ended.
 * The RTL comparison leaves two compare points more on random cycles than
   the drop's (785 against 783), all of them multiplier registers; see the
   README.
