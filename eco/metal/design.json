@@ -69,7 +69,7 @@
       "+test=reset_core +seed=2 +drop=reset_core +eco=resets",
       "+test=reset_reg +seed=3 +drop=reset_reg,reset_reg:loading +eco=reload,version",
       "+test=resets_both +seed=4 +drop=resets_both",
-      "+test=swap +seed=5 +drop=loading",
+      "+test=swap +seed=5 +drop=loading +eco=t5",
       "+test=stall +seed=6 +drop=wrap",
       "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7 +drop=step",
       "+test=cases +cases=dr1,fade,extreme_min +seed=8 +drop=loop_delay",

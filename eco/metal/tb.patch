@@ -247,7 +247,7 @@ diff -ruN a/tb/cpcal_tb_drop.svh b/tb/cpcal_tb_drop.svh
 diff -ruN a/tb/cpcal_tb_eco.svh b/tb/cpcal_tb_eco.svh
 --- a/tb/cpcal_tb_eco.svh
 +++ b/tb/cpcal_tb_eco.svh
-@@ -0,0 +1,216 @@
+@@ -0,0 +1,436 @@
 +// Revision 3: RELOAD_WRITE and VERSION
 +
 +  // Start from a core reset, with ENABLE at 0 and RELOAD at 8
@@ -440,6 +440,226 @@ diff -ruN a/tb/cpcal_tb_eco.svh b/tb/cpcal_tb_eco.svh
 +    reg_write(ADDR_CTRL, CTRL_RESET | RELOAD_WRITE);
 +  endtask
 +
++  // ---------------------------------------------------------------------
++  // ENABLE falls between the injector's and the correlators' segment
++  // boundary with a swap pending
++
++  int fall_count [0:255];
++
++  function automatic bit eco_listed(input string name);
++    string list;
++    if (!$value$plusargs("eco=%s", list))
++      return 1'b0;
++    for (int i = 0; i + name.len() <= list.len(); i++)
++      if (list.substr(i, i + name.len() - 1) == name)
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Core edges from the last core rise to the clk_reg rise after a request
++  // raised at the given clk_reg fall
++  function automatic real edges_to_start(input realtime raise);
++    return (raise + 10.0 - core_rise_time) / (2.0 * half_core_ps * 0.001);
++  endfunction
++
++  // Core cycle in which a register write lands when its request rises at the
++  // given clk_reg fall. The port starts the access at the next clk_reg rise,
++  // and the core performs it at its third edge after that rise, 2 to 3 core
++  // cycles after the start.
++  function automatic int write_landing(input realtime raise);
++    return int'(cyc) + int'($floor(edges_to_start(raise))) + 3;
++  endfunction
++
++  // Keep off starts that fall close to a core edge
++  function automatic bit start_clear(input realtime raise);
++    real part;
++    part = edges_to_start(raise) - $floor(edges_to_start(raise));
++    return part > 0.05 && part < 0.95;
++  endfunction
++
++  // clk_reg fall, from the present one on, whose request lands in the given
++  // core cycle, or 0 if none does
++  function automatic realtime raise_for(input int land);
++    realtime raise;
++    raise = $realtime + 20.0;
++    while (write_landing(raise) < land)
++      raise = raise + 20.0;
++    if (write_landing(raise) == land && start_clear(raise))
++      return raise;
++    return 0.0;
++  endfunction
++
++  task automatic wait_injector();
++    int unsigned deadline;
++    deadline = cyc + 3000;
++    while (inj_state != INJ_RUN) begin
++      @(negedge clk_core);
++      if (cyc > deadline) begin
++        fail("the injector did not start after ENABLE rose");
++        finish_run();
++      end
++    end
++  endtask
++
++  // Averages of chains 0, 5, 10 and 15 against one set's loaded values
++  task automatic check_fall_averages(input bit next_set, input string what);
++    logic [31:0] data;
++    logic [31:0] expected;
++    int          address;
++    int          mismatches;
++    mismatches = 0;
++    for (int k = 0; k < 16; k += 5)
++      for (int a = 0; a < 2 * lags; a++) begin
++        address = 2 * lags * k + a;
++        expected = next_set ? avg_swap_mem[address] : avg_mem[address];
++        reg_read(12'(32'h400 + address), data);
++        if (data !== expected) begin
++          fail($sformatf("average read 0x%03h %s gave 0x%08h, expected 0x%08h", 32'h400 + address, what, data,
++                         expected));
++          mismatches++;
++        end
++      end
++    if (mismatches != 0)
++      note($sformatf("%0d averages %s differ", mismatches, what));
++  endtask
++
++  // Each fall aims at one cycle of the window, at the first injector
++  // boundary from the third on where a clk_reg edge reaches that cycle. The
++  // clk_reg edges move against the boundaries from segment to segment.
++  task automatic fall_between_boundaries(input int falls);
++    int          boundary;
++    int          segment;
++    int          target;
++    int          land;
++    int          zero_cyc;
++    int          set_to;
++    int          marker;
++    bit          on_next;
++    bit          held_next;
++    realtime     raise;
++    realtime     raised;
++    string       landings;
++    string       shown;
++
++    host_jitter = 1'b0;
++    for (int c = 0; c < 256; c++)
++      fall_count[c] = 0;
++    if (seq_shadow[cor_set * 256] !== seq_mem[0] || seq_shadow[(1 - cor_set) * 256] !== seq_next_mem[0])
++      fail("the sets are not those of the case before the falls between the boundaries");
++    if (seq_mem[0] == 32'h0 || seq_next_mem[0] == 32'h0)
++      fail("word 0 of a set is 0, so chip_data cannot show when ENABLE falls");
++    on_next = 1'b0;
++    held_next = 1'b0;
++    marker = -1;
++    landings = "";
++
++    for (int trial = 0; trial <= falls; trial++) begin
++      // run on the set that the last fall left, under HOLD
++      reg_write(ADDR_CTRL, case_ctrl | 32'h2);
++      wait_injector();
++      if (marker >= 0) begin
++        reg_write(12'(marker), on_next ? seq_mem[marker] : seq_next_mem[marker]);
++        marker = -1;
++      end
++
++      // first dump discarded, second loads the set
++      while (int'(cyc) < t0 + loop_delay + SEGMENT + 150)
++        @(negedge clk_reg);
++      check_fall_averages(held_next, "after the first dump of a run");
++      while (int'(cyc) < t0 + loop_delay + 2 * SEGMENT + 150)
++        @(negedge clk_reg);
++      check_fall_averages(on_next, "after the second dump of a run");
++      held_next = on_next;
++      if (trial == falls)
++        break;
++
++      // boundary whose window an edge reaches for this trial's cycle
++      @(negedge clk_reg);
++      target = trial % loop_delay;
++      boundary = 0;
++      for (segment = 3; segment < 8 && boundary == 0; segment++)
++        if (raise_for(t0 + segment * SEGMENT + target) != 0.0)
++          boundary = t0 + segment * SEGMENT;
++      if (boundary == 0) begin
++        fail($sformatf("no clk_reg edge reaches cycle %0d after an injector boundary", target));
++        boundary = t0 + 3 * SEGMENT;
++      end
++
++      // SWAP early in the segment before it
++      while (int'(cyc) < boundary - SEGMENT + loop_delay + 64)
++        @(negedge clk_reg);
++      reg_write(ADDR_CTRL, case_ctrl | 32'h6);
++      reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL with the SWAP pending");
++      reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00FF, "STATUS with the SWAP pending");
++      if (swap_stage != 1 || int'(cyc) > boundary - 300)
++        fail("the SWAP is not pending well before the injector's boundary");
++      set_to = 1 - cor_set;
++
++      // clear ENABLE from the planned clk_reg edge
++      @(negedge clk_reg);
++      raise = raise_for(boundary + target);
++      if (raise == 0.0) begin
++        fail($sformatf("the edge for cycle %0d after the boundary at %0d was lost", target, boundary));
++        raise = $realtime + 20.0;
++      end
++      while ($realtime < raise - 25.0)
++        @(negedge clk_reg);
++      raised = 0.0;
++      zero_cyc = 0;
++      fork
++        reg_write(ADDR_CTRL, (case_ctrl & ~32'h5) | 32'h2);
++        begin
++          @(posedge reg_req);
++          raised = $realtime;
++          do
++            @(negedge clk_core);
++          while (int'(cyc) < boundary || chip_data !== 32'h0);
++          zero_cyc = int'(cyc);
++        end
++      join
++
++      // the chip bus register shows the fall one cycle late
++      land = zero_cyc - 1 - boundary;
++      landings = {landings, $sformatf(" %0d", land)};
++      if (raised < raise - 1.0 || raised > raise + 1.0)
++        fail($sformatf("the request rose at %0.3f ns, planned at %0.3f ns", raised, raise));
++      note($sformatf("ENABLE fell %0d cycles after the injector's boundary in segment %0d of the run, aimed at %0d",
++                     land, (boundary - t0) / SEGMENT, target));
++      if (land < 0 || land >= loop_delay)
++        fail($sformatf("ENABLE fell %0d cycles after the injector's boundary, outside the %0d cycles before the correlators'",
++                       land, loop_delay));
++      else
++        fall_count[land]++;
++
++      // swap complete for both readers, nothing pending, HOLD kept
++      if (swap_stage != 0 || inj_set != set_to || cor_set != set_to)
++        fail("the bench model did not complete the swap when ENABLE fell between the boundaries");
++      reg_expect(ADDR_CTRL, (ctrl_as_written(case_ctrl) & ~32'h7) | 32'h2, 32'hFFFF_FFFF,
++                 "CTRL after ENABLE fell between the boundaries");
++      reg_expect(ADDR_STATUS, status_model(), 32'hFFFF_00FF, "STATUS after ENABLE fell between the boundaries");
++      on_next = !on_next;
++
++      // the free set takes a write at once
++      marker = rand_range(0, 255);
++      reg_write(12'(marker), 32'h0BAD_F00D);
++      check_fast("sequence write right after ENABLE fell between the boundaries");
++      reg_expect(12'(marker), 32'h0BAD_F00D, 32'hFFFF_FFFF, "free set word after ENABLE fell between the boundaries");
++    end
++
++    stop_engine();
++    if (marker >= 0)
++      reg_write(12'(marker), on_next ? seq_mem[marker] : seq_next_mem[marker]);
++    shown = "";
++    for (int c = 0; c < loop_delay; c++) begin
++      shown = {shown, $sformatf(" %0d", fall_count[c])};
++      if (fall_count[c] == 0)
++        fail($sformatf("ENABLE never fell %0d cycles after the injector's boundary with a swap pending", c));
++    end
++    note($sformatf("ENABLE fell %0d times with a swap pending between the injector's and the correlators' boundary, at%s",
++                   falls, landings));
++    note($sformatf("falls per cycle 0 to %0d after the injector's boundary:%s", loop_delay - 1, shown));
++  endtask
++
 +  // Parts named by +eco=, run after the test and the drop's parts
 +  task automatic run_eco_parts();
 +    string list;
@@ -588,7 +808,14 @@ diff -ruN a/tb/cpcal_tb_tests.svh b/tb/cpcal_tb_tests.svh
                 "CTRL after ENABLE fell with a swap pending");
      check_status(0, 0);
      data = seq_shadow[(1 - cor_set) * 256 + 12'h011];
-@@ -1194,7 +1203,7 @@
+@@ -1191,10 +1200,14 @@
+     note($sformatf("%0d passes on set %0d after ENABLE fell and rose with a swap pending",
+                    case_passes - passes_before - passes_next, cor_set));
+ 
++    // ENABLE falls in each cycle between the two boundaries
++    if (!swap_busy && eco_listed("t5"))
++      fall_between_boundaries(loop_delay + loop_delay % 2);
++
      // SWAP while ENABLE is 0 completes at once, and sequence writes follow at once
      reg_write(ADDR_CTRL, (case_ctrl & ~32'h7) | 32'h4);
      check_fast("SWAP while ENABLE is 0");
@@ -597,7 +824,7 @@ diff -ruN a/tb/cpcal_tb_tests.svh b/tb/cpcal_tb_tests.svh
      check_status(0, 0);
      for (int i = 0; i < 256; i += 15) begin
        reg_write(12'(i), seq_next_mem[i]);
-@@ -1311,7 +1320,7 @@
+@@ -1311,7 +1324,7 @@
          end
          default: begin
            reg_read(ADDR_VERSION, data);
