@@ -70,7 +70,7 @@ try:
     root = ElementTree.parse(report).getroot()
 except ElementTree.ParseError as error:
     fail(f"cannot read {report}: {error}")
-rules = [category.findtext("name") for category in root.iter("category")]
+rules = [category.findtext("name") for category in root.findall("./categories/category")]
 if not rules:
     fail("the report lists no rules")
 counts = {}
