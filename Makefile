@@ -308,6 +308,7 @@ ci:
 	$(call ci_step,drop-floorplan,$(MAKE) --no-print-directory drop-check)
 	$(call ci_step,eco-model,$(MAKE) --no-print-directory eco-model-test)
 	$(call ci_step,eco-function,$(CI_ECO_FUNCTION))
+	$(call ci_step,eco-lags3,$(MAKE) --no-print-directory eco-lags3)
 	$(call ci_step,eco-early,$(CI_ECO_EARLY))
 	@echo "ci: every step passed"
 	@cat $(CI_LOG)/times.txt

@@ -28,7 +28,22 @@ runs=(
 
 # The bench instantiates the core at its default LAGS, so a copy sets 3
 bench="$log_dir/cpcal_tb.sv"
-sed 's/^  cpcal dut (/  cpcal #(.LAGS(3)) dut (/' "$include/cpcal_tb.sv" > "$bench"
+sed -e 's/^  cpcal dut (/  cpcal #(.LAGS(3)) dut (/' -e '/^endmodule/d' "$include/cpcal_tb.sv" > "$bench"
+
+# Fill the average memory with random words, as the gate-level runs do
+# The first load of an entry writes the old word plus its difference to the
+# new one. That cancels in two states, but leaves X in four while the memory
+# is still unwritten.
+cat >> "$bench" <<'EOF'
+
+  initial begin
+    for (int word = 0; word < 64; word++)
+      dut.u_avg.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] = {$urandom, $urandom};
+  end
+
+endmodule
+EOF
+echo "eco_reload: bench copy $bench, LAGS 3, average memory filled at time 0"
 grep -q 'LAGS(3)' "$bench" || { echo "FAIL cannot set LAGS in the bench copy" >&2; exit 1; }
 sources=${sources/$include\/cpcal_tb.sv/$bench}
 
