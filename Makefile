@@ -46,8 +46,8 @@ flow-ci: gpl
 # rewritten only then, so its date follows content, not file times.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "LAGS=$(LAGS)"; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "LAGS=$(LAGS)"; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(BUILD)/synth/inputs: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -349,7 +349,8 @@ signoff-revision: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/syn
 
 # Every revision: build the layouts one after the other, then sign them off
 # two at a time. RECORD=1 writes the runs' figures to runs/signoff.csv, and
-# RELEASE=1 holds both to the release bars.
+# RELEASE=1 holds them to the release bars; the sign-off command takes one of
+# the two in a run, never both.
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 .PHONY: signoff-revision signoff-base
 signoff:
@@ -448,8 +449,8 @@ ECO_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/m
 eco-synth: $(ECO_BUILD)/synth/cpcal.v
 $(ECO_BUILD)/synth/inputs: $(ECO_SRC)/applied constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@{ echo "LAGS=$(LAGS)"; sha256sum $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk | cut -d' ' -f1; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "LAGS=$(LAGS)"; sha256sum $(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk | cut -d' ' -f1; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 $(ECO_BUILD)/synth/cpcal.v: $(ECO_BUILD)/synth/inputs
 	$(SYNTH) $(ECO_BUILD)/synth $(LAGS) constraints/func.sdc $(THREADS) $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1
 
