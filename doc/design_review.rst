@@ -376,5 +376,5 @@ the base runs on it unchanged.
        case drives base-style CTRL writes, and a locked-out chain recovers
        in it at RELOAD = 8.
      - cases ``eco_outlier`` and ``eco_loading`` in the bench and in gate
-       simulation of the final netlist (LAGS = 2, run 16). LAGS = 3 is not
-       shown: ``make eco-lags3`` fails before its revision 3 checks
+       simulation of the final netlist (LAGS = 2, runs 16 and 17), and
+       ``make eco-lags3`` on the RTL at LAGS = 3 (run 17)

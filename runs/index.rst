@@ -45,8 +45,13 @@ run    record                                 commit    WNS slow   TNS    hold f
 16     Release 1.3: revision 3 by metal       f7ff81d   +0.733 ns  0      +0.090 ns  \-        0      1.338 mm2    55.1 %
        change, signed off with both
        revisions rebuilt byte for byte
+17     Release 1.3 with T5, all three         dc0c0c8   +0.733 ns  0      +0.090 ns  \-        0      1.338 mm2    55.1 %
+       levels rebuilt byte for byte,
+       signed off and held to the
+       release bars
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
+Run 17 rebuilt all three levels with DEFs byte-identical to run 16's.
 Run 16 rebuilt the base and the drop with DEFs byte-identical to run 15's,
 and routed only revision 3's changed nets, so it has no global-route
 overflow of its own.
