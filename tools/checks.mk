@@ -14,19 +14,30 @@ EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(MEMORY_256X32)_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(MEMORY_64X64)_slow_1p08V_125C.lib
 
-$(BUILD)/equiv/pass: $(BUILD)/netlist/$(EQUIV_STAGE)_functional.v $(RTL) tools/checks.mk tools/eqcheck.job
-	@rm -rf $(BUILD)/equiv
-	@mkdir -p $(BUILD)/equiv/in
-	@echo "equiv: reference from the RTL, netlist of $(EQUIV_STAGE)"
+# Arguments: the check's folder, the netlist and the RTL
+define equiv_check
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@echo "equiv: reference from the RTL, netlist $(2)"
 	gatesyn ref --top cpcal -G LAGS=$(LAGS) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--findings $(BUILD)/equiv/in/findings.txt -o $(BUILD)/equiv/in/ref.v $(RTL) > $(BUILD)/equiv/ref.log 2>&1
-	cp $< $(BUILD)/equiv/in/net.v
-	cp $(word 1,$(EQUIV_LIBS)) $(BUILD)/equiv/in/cells.lib
-	cp $(word 2,$(EQUIV_LIBS)) $(BUILD)/equiv/in/sram_256x32.lib
-	cp $(word 3,$(EQUIV_LIBS)) $(BUILD)/equiv/in/sram_64x64.lib
-	cd "$$(cd $(BUILD)/equiv && pwd -P)" && eqcheck --config $(CURDIR)/tools/eqcheck.job > eqcheck.out 2>&1; \
+		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	cp $(2) $(1)/in/net.v
+	cp $(word 1,$(EQUIV_LIBS)) $(1)/in/cells.lib
+	cp $(word 2,$(EQUIV_LIBS)) $(1)/in/sram_256x32.lib
+	cp $(word 3,$(EQUIV_LIBS)) $(1)/in/sram_64x64.lib
+	cd "$$(cd $(1) && pwd -P)" && eqcheck --config $(CURDIR)/tools/eqcheck.job > eqcheck.out 2>&1; \
 		status=$$?; grep 'Verdict' eqcheck.out; exit $$status
-	@touch $@
+	@touch $(1)/pass
+endef
+
+$(BUILD)/equiv/pass: $(BUILD)/netlist/$(EQUIV_STAGE)_functional.v $(RTL) tools/checks.mk tools/eqcheck.job
+	$(call equiv_check,$(BUILD)/equiv,$<,$(RTL))
+
+# Revision 3 has no placement of its own, so its final netlist is compared
+# with the patched RTL
+ECO_EQUIV_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/metal/design.json'))['files']))")
+build/drop_eco/equiv/pass: build/drop_eco/netlist/final.v build/drop_eco/src/applied tools/checks.mk tools/eqcheck.job
+	$(call equiv_check,build/drop_eco/equiv,build/drop_eco/netlist/final_functional.v,$(ECO_EQUIV_RTL))
 
 # Four-state simulation, compiled and run at once, with the kit's cell and
 # memory models; a netlist runs without its cells' delays
