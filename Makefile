@@ -528,7 +528,8 @@ $(ECO_VIEWS)/cpcal_%.lib: $(ECO_BUILD)/final/cpcal.odb flow/views.tcl flow/confi
 # chains (the drop's, since no spare flop is used), the X check on its RTL
 # and netlist, the floorplan, no TopMetal2, the spares and the mask comparison
 ECO_CONFIG := signoff/cpcal_drop_eco.toml
-.PHONY: eco-signoff-revision eco-xcheck
+.PHONY: eco-signoff-revision eco-xcheck eco-equiv
+eco-equiv: $(ECO_BUILD)/equiv/pass
 $(ECO_BUILD)/netlist/final.v: $(ECO_BUILD)/final/cpcal.odb flow/netlist.tcl
 	@mkdir -p $(ECO_BUILD)/netlist
 	BUILD=$(ECO_BUILD) STAGE=final $(LAYOUT) flow/netlist.tcl > $(ECO_BUILD)/netlist/final.log 2>&1
@@ -554,6 +555,7 @@ eco-signoff-revision: $(ECO_BUILD)/final/cpcal.gds $(ECO_BUILD)/synth/cpcal.v $(
 	python3 flow/spare_decap.py $(ECO_BUILD)/final/cpcal.def --lef $(STDCELL_LEF) --liberty $(TYPICAL_LIB) \
 		--same-as $(BUILD)/final/cpcal.def || status=1; \
 	$(MAKE) --no-print-directory eco-xor || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	python3 flow/metal_eco.py compare $(DROP_BUILD)/final/cpcal.def $(ECO_BUILD)/final/cpcal.def || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: a part of revision 3 failed"; fi; \
 	exit $$status
