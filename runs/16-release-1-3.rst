@@ -160,3 +160,6 @@ What was not run or not met
   placement estimates of a routed design, not a figure of the new nets; its
   timing report file gives the paths through them (+1.06 ns). Sign-off's
   extracted figures above are the ones that count.
+
+Run 17 (``runs/17-release-1-3-final.rst``) later ran the release bars,
+added T5 and made ``make eco-lags3`` pass.
