@@ -139,6 +139,13 @@ Other checks
   planted layout (``make antenna-strict-plant``, one gate with 300 um of
   Metal2) fails it with 6 markers.
 * ``make eco-lags3`` at dc0c0c8: both runs pass.
+* ``make eco-equiv`` (added after the run, at ce0a877, on this run's build):
+  the project's own equivalence check proves revision 3's final netlist
+  equal to its patched RTL (EQUIVALENT, 7 s). Against the drop's RTL the
+  same netlist gives NOT-EQUIVALENT. ``make equiv`` and ``make drop-equiv``
+  still prove the base's and the drop's placed netlists with the reworked
+  recipe. ``make signoff`` now runs ``make eco-equiv`` with revision 3's
+  other project checks; run 17 itself did not.
 
 EXTRA_REC
 
