@@ -147,7 +147,17 @@ Other checks
   recipe. ``make signoff`` now runs ``make eco-equiv`` with revision 3's
   other project checks; run 17 itself did not.
 
-EXTRA_REC
+The kit's extra rules (``signoff run signoff/cpcal_drop_eco_extra.toml
+--only drc -j 4``, with this run's filled GDS and DEF of revision 3) passed:
+862 rules, 0 markers, 2,054 s, from 14:21 while only the release-bar run of
+revision 3 was finishing. Earlier tries beside sign-off runs were ended
+by the out-of-memory killer (the last after 3,968 s; they had the highest
+kill priority on purpose)::
+
+    PASS  drc          3 of 3 items passed, 2054 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules
 
 What was not run or not met
 ---------------------------
@@ -155,9 +165,14 @@ What was not run or not met
 * The RTL comparison of revision 3 rests 785 compare points on random
   cycles in each of its four runs (records of runs 16 and 17, release bars
   of both), against the drop's 783 in its record run (890 in the release-bar
-  run of run 16). The target of no more than the drop's is missed; the
-  points are multiplier registers, and every register-bank register is
-  proved.
+  run of run 16). The target of no more than the drop's is missed. Against
+  the drop's list in run 17, revision 3 adds ``u_resu.u_taps.square_low[19]``
+  and ``u_solver.u_term.qi_low[25]``, multiplier registers in modules that
+  the change did not touch, which the sign-off command's solver left
+  undecided on revision 3's netlist. A metal change cannot alter those
+  cells, so no attempt was made on them. Every register-bank register is
+  proved, and ``make eco-equiv`` proves the whole final netlist equal to the
+  RTL.
 * T5 is in revision 3's bench only; the base's and the drop's benches are
   released and unchanged. It cannot tell the fall's own clearing of the
   loaded bits from the clearing by the dump that straddles the next rise.
