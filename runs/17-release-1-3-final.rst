@@ -138,7 +138,7 @@ Other checks
   as this run's): 31 rules, 0 markers, 30 minutes on one core, 4.0 GB. The
   planted layout (``make antenna-strict-plant``, one gate with 300 um of
   Metal2) fails it with 6 markers. The same script on this run's filled GDS
-  of the base and the drop (``ANTENNA_GDS`` pointed at them, about 21
+  of the base and the drop (``flow/antenna_strict.py`` run directly, about 21
   minutes each, side by side): 31 rules, 0 markers on both.
 * ``make eco-lags3`` at dc0c0c8: both runs pass.
 * ``make eco-equiv`` (added after the run, at ce0a877, on this run's build):
