@@ -48,3 +48,9 @@ XSIM_MODELS := -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 XSIM := poppy sim --seed 1 --threads 2
 XSIM_NETLIST := $(XSIM) -nospecify
+
+# A level's final netlist against its RTL (the speed grade's sign-off runs it)
+.PHONY: equiv-final
+equiv-final: $(BUILD)/equiv_final/pass
+$(BUILD)/equiv_final/pass: $(BUILD)/netlist/final_functional.v $(RTL) tools/checks.mk tools/eqcheck.job
+	$(call equiv_check,$(BUILD)/equiv_final,$<,$(RTL))
