@@ -9,12 +9,27 @@ export BUILD
 # Revision: the base, or the final drop (its sources patched from eco/ and
 # its floorplan taken from the base's)
 REVISION ?= base
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+GRADE_SETTINGS :=
 ifeq ($(REVISION),drop)
 DESIGN := eco/design.json
 FLOORPLAN_SCRIPT := flow/drop_start.tcl
 FLOORPLAN_BASE := build/floorplan/cpcal.def
 SIGNOFF_CONFIG := signoff/cpcal_drop.toml
 CHECK_FLAGS := --band 52 57 --base build/floorplan/cpcal.def
+else ifeq ($(REVISION),fast)
+# The 160 MHz speed grade: revision 3's sources, laid out anew from
+# synthesis in the base's floorplan, with the grade's constraints and
+# settings file (flow/config.tcl reads GRADE_SETTINGS)
+DESIGN := eco/fast/design.json
+FLOORPLAN_SCRIPT := flow/drop_start.tcl
+FLOORPLAN_BASE := build/floorplan/cpcal.def
+SIGNOFF_CONFIG := signoff/cpcal_fast.toml
+CHECK_FLAGS := --band 52 60 --base build/floorplan/cpcal.def
+FUNC_SDC := constraints/fast/func.sdc
+SHIFT_SDC := constraints/fast/shift.sdc
+GRADE_SETTINGS := flow/fast.tcl
 else
 DESIGN := design.json
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
@@ -22,6 +37,7 @@ FLOORPLAN_BASE :=
 SIGNOFF_CONFIG := signoff/cpcal.toml
 CHECK_FLAGS :=
 endif
+export GRADE_SETTINGS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 STAGES := floorplan scan pdn gpl stitch place cts route eco final
@@ -50,30 +66,30 @@ define stamp
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-$(BUILD)/synth/inputs: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(BUILD)/synth/cpcal.v: $(BUILD)/synth/inputs
-	$(SYNTH) $(BUILD)/synth $(LAGS) constraints/func.sdc $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1
+	$(SYNTH) $(BUILD)/synth $(LAGS) $(FUNC_SDC) $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1
 
-$(BUILD)/floorplan/inputs: $(BUILD)/synth/cpcal.v $(FLOORPLAN_SCRIPT) flow/config.tcl tools/tools.mk $(FLOORPLAN_BASE) FORCE
+$(BUILD)/floorplan/inputs: $(BUILD)/synth/cpcal.v $(FLOORPLAN_SCRIPT) flow/config.tcl $(GRADE_SETTINGS) tools/tools.mk $(FLOORPLAN_BASE) FORCE
 	$(stamp)
-$(BUILD)/scan/inputs: $(BUILD)/floorplan/cpcal.odb flow/scan_swap.tcl flow/config.tcl tools/tools.mk FORCE
+$(BUILD)/scan/inputs: $(BUILD)/floorplan/cpcal.odb flow/scan_swap.tcl flow/config.tcl $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/pdn/inputs: $(BUILD)/scan/cpcal.odb flow/pdn.tcl flow/config.tcl tools/tools.mk FORCE
+$(BUILD)/pdn/inputs: $(BUILD)/scan/cpcal.odb flow/pdn.tcl flow/config.tcl $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/gpl/inputs: $(BUILD)/pdn/cpcal.odb flow/gpl.tcl flow/spares.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/gpl/inputs: $(BUILD)/pdn/cpcal.odb flow/gpl.tcl flow/spares.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/stitch/inputs: $(BUILD)/gpl/cpcal.odb flow/scan_stitch.tcl flow/config.tcl tools/tools.mk FORCE
+$(BUILD)/stitch/inputs: $(BUILD)/gpl/cpcal.odb flow/scan_stitch.tcl flow/config.tcl $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/place/inputs: $(BUILD)/stitch/cpcal.odb flow/place.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/place/inputs: $(BUILD)/stitch/cpcal.odb flow/place.tcl flow/reset_tree.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/cts/inputs: $(BUILD)/place/cpcal.odb flow/cts.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/decap.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/route/inputs: $(BUILD)/cts/cpcal.odb flow/route.tcl flow/decap.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/eco/inputs: $(BUILD)/route/cpcal.odb flow/eco.tcl flow/config.tcl constraints/func.sdc tools/tools.mk FORCE
+$(BUILD)/eco/inputs: $(BUILD)/route/cpcal.odb flow/eco.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) tools/tools.mk FORCE
 	$(stamp)
-$(BUILD)/final/inputs: $(BUILD)/eco/cpcal.odb flow/fill.tcl flow/config.tcl tools/tools.mk FORCE
+$(BUILD)/final/inputs: $(BUILD)/eco/cpcal.odb flow/fill.tcl flow/config.tcl $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/cpcal.odb: $(BUILD)/floorplan/inputs
@@ -116,19 +132,23 @@ revision-views: $(VIEWS)/cpcal.gds $(VIEWS)/cpcal.lef $(foreach corner,$(CORNERS
 # Both revisions' views, with the drop's pins held to the base's
 ifeq ($(REVISION),drop)
 views: revision-views
+else ifeq ($(REVISION),fast)
+views: revision-views
+	python3 flow/compare_pins.py build/views/cpcal.lef $(VIEWS)/cpcal.lef
 else
 views: revision-views drop-revision-views eco-views
 	python3 flow/compare_pins.py $(VIEWS)/cpcal.lef build/drop/views/cpcal.lef
+	$(MAKE) --no-print-directory fast-views
 endif
 
 $(VIEWS)/cpcal.gds: $(BUILD)/final/cpcal.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/cpcal.lef: $(BUILD)/final/cpcal.odb flow/abstract.tcl flow/lef_cutouts.py flow/config.tcl constraints/func.sdc constraints/shift.sdc
+$(VIEWS)/cpcal.lef: $(BUILD)/final/cpcal.odb flow/abstract.tcl flow/lef_cutouts.py flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1
 	klayout -zz -r flow/lef_cutouts.py -rd lef=$@
-$(VIEWS)/cpcal_%.lib: $(BUILD)/final/cpcal.odb flow/views.tcl flow/config.tcl constraints/func.sdc
+$(VIEWS)/cpcal_%.lib: $(BUILD)/final/cpcal.odb flow/views.tcl flow/config.tcl $(GRADE_SETTINGS) $(FUNC_SDC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1
 
@@ -315,7 +335,7 @@ ci:
 
 # Supply feed points of the IR-drop analysis, taken from the final DEF
 # 'make feeds' rewrites the committed file; sign-off stops if it is stale.
-FEEDS := signoff/cpcal_feeds.toml
+FEEDS := $(if $(filter fast,$(REVISION)),signoff/cpcal_fast_feeds.toml,signoff/cpcal_feeds.toml)
 .PHONY: feeds feeds-current
 feeds: $(BUILD)/final/cpcal.odb flow/feed_points.py
 	python3 flow/feed_points.py $(BUILD)/final/cpcal.def $(FEEDS)
@@ -344,6 +364,11 @@ signoff-revision: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/syn
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 flow/check_floorplan.py $(BUILD)/final/cpcal.def flow/config.tcl $(CHECK_FLAGS) || status=1; \
 	$(GDS_LAYERS) -rd gds=$(BUILD)/final/cpcal.gds || status=1; \
+	if [ "$(REVISION)" = fast ]; then \
+		$(MAKE) --no-print-directory equiv-final || status=1; \
+		python3 flow/spare_decap.py $(BUILD)/final/cpcal.def --lef $(STDCELL_LEF) --liberty $(TYPICAL_LIB) \
+			--same-as build/final/cpcal.def || status=1; \
+	fi; \
 	if [ $$status != 0 ]; then echo "signoff: a part of the $(REVISION) revision failed"; fi; \
 	exit $$status
 
@@ -357,9 +382,10 @@ signoff:
 	$(MAKE) --no-print-directory gds $(BUILD)/synth/cpcal.v
 	$(MAKE) --no-print-directory drop-gds
 	$(MAKE) --no-print-directory eco-gds eco-synth $(ECO_BUILD)/netlist/final.v
+	$(MAKE) --no-print-directory fast-gds fast-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base drop-signoff-revision \
-		eco-signoff-revision || status=1; \
+		eco-signoff-revision fast-signoff-revision || status=1; \
 	$(MAKE) --no-print-directory spares-check || status=1; \
 	exit $$status
 signoff-base:
@@ -382,6 +408,7 @@ worst-paths:
 	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal --group clk_core
 	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop --group clk_core
 	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_drop_eco --group clk_core
+	python3 flow/worst_paths.py $(BUILD)/signoff/cpcal_fast --group clk_core
 
 # Decap placed after detailed routing, for the Metal1 spacing question; run
 # with BUILD set to a routed build without decap
@@ -559,3 +586,29 @@ eco-signoff-revision: $(ECO_BUILD)/final/cpcal.gds $(ECO_BUILD)/synth/cpcal.v $(
 	python3 flow/metal_eco.py compare $(DROP_BUILD)/final/cpcal.def $(ECO_BUILD)/final/cpcal.def || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: a part of revision 3 failed"; fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# The 160 MHz speed grade of revision 3: revision 3's sources, with timing
+# patches from eco/fast/ where a placed or routed report shows that the
+# layout cannot close a path, laid out anew from synthesis in the base's
+# floorplan. 'make fast-TARGET' makes TARGET of the grade, for example
+# fast-place, fast-gds, fast-views or fast-check.
+
+FAST_BUILD := build/fast
+FAST_SRC := $(FAST_BUILD)/src
+.PHONY: fast-src
+fast-src: $(FAST_SRC)/applied
+
+$(FAST_SRC)/inputs: $(ECO_SRC)/inputs $(wildcard eco/fast/*.patch) FORCE
+	$(stamp)
+$(FAST_SRC)/applied: $(FAST_SRC)/inputs $(ECO_SRC)/applied
+	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(FAST_SRC)/
+	for patch in $(sort $(wildcard eco/fast/*.patch)); do \
+		echo "fast: applying $$patch"; \
+		patch -p1 -s -d $(FAST_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+fast-%: $(FAST_SRC)/applied floorplan
+	$(MAKE) --no-print-directory REVISION=fast BUILD=$(FAST_BUILD) $*

@@ -15,7 +15,7 @@ write_verilog -remove_cells $fill_cells $build/views/cpcal.v
 # Write each mode's constraints as timed on the built tree
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [dict get $mode_sdc $mode]
 }
 foreach mode {func shift} {
     write_sdc -mode $mode $build/views/cpcal_$mode.sdc

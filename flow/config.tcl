@@ -39,6 +39,7 @@ proc corner_libs {corner} {
     return $libs
 }
 set sdc constraints/func.sdc
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 
 # Build folder, relative to the repository
 set build build
@@ -117,6 +118,12 @@ set spare_grid {8 5}
 set spare_rows 3
 set spare_width 40.32
 
+# Core reset tree
+# Empty: repair buffers the core reset like any other net. A list of cells,
+# root first, builds a planned tree from the synchroniser instead.
+set reset_tree_synchroniser u_rst_core
+set reset_tree_cells {}
+
 # Clock trees
 set max_fanout 8
 set cts_cluster_size 8
@@ -125,6 +132,7 @@ set cts_leaf_buffer sg13g2_buf_2
 set setup_margin 0.05
 set hold_margin 0.1
 set memory_clock_buffer sg13g2_buf_16
+set memory_clock_lead 0.0
 set clock_slew_limit 0.150
 set port_skew_limit 0.5
 
@@ -346,4 +354,12 @@ proc save_stage {stage} {
     file mkdir $::build/$stage
     write_db $::build/$stage/cpcal.odb
     write_def $::build/$stage/cpcal.def
+}
+
+# A speed grade's own values
+# The grade's settings file, named by GRADE_SETTINGS, sets its constraints
+# and whatever else differs from the values above. The released levels run
+# without one.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

@@ -31,6 +31,17 @@ puts "place: $kept port nets kept from repair"
 repair_design
 detailed_placement
 
+# Distribute the core reset by a planned tree where the settings give one
+if {[llength $reset_tree_cells]} {
+    source flow/reset_tree.tcl
+    build_reset_tree $reset_tree_synchroniser $reset_tree_cells $max_fanout
+    keep_reset_tree $reset_tree_synchroniser
+    detailed_placement
+    size_reset_tree $reset_tree_synchroniser $reset_tree_sizes $reset_tree_aim 4
+    detailed_placement
+    global_connect
+}
+
 # Buffer memory inputs that repair left slow
 # Repair buffers a memory input as if the wire could cross the macro beside
 # it, where only Metal5 runs west-east. A buffer at the pins' edge takes the

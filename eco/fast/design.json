@@ -1,0 +1,103 @@
+{
+  "top": "cpcal",
+  "files": [
+    "build/fast/src/rtl/sram_256x32.v",
+    "build/fast/src/rtl/sram_64x64.v",
+    "build/fast/src/rtl/clock_gate.v",
+    "build/fast/src/rtl/sync_2ff.v",
+    "build/fast/src/rtl/reset_sync.v",
+    "build/fast/src/rtl/beam_pipe.v",
+    "build/fast/src/rtl/sample_in.v",
+    "build/fast/src/rtl/seq_store.v",
+    "build/fast/src/rtl/injector.v",
+    "build/fast/src/rtl/lag_ref.v",
+    "build/fast/src/rtl/corr_acc.v",
+    "build/fast/src/rtl/corr_bank.v",
+    "build/fast/src/rtl/avg_unit.v",
+    "build/fast/src/rtl/cmul.v",
+    "build/fast/src/rtl/solver.v",
+    "build/fast/src/rtl/cordic.v",
+    "build/fast/src/rtl/divider.v",
+    "build/fast/src/rtl/tap_gen.v",
+    "build/fast/src/rtl/result_unit.v",
+    "build/fast/src/rtl/corr_tx.v",
+    "build/fast/src/rtl/engine_ctrl.v",
+    "build/fast/src/rtl/reg_port.v",
+    "build/fast/src/rtl/reg_cdc.v",
+    "build/fast/src/rtl/reg_bank.v",
+    "build/fast/src/rtl/cpcal.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.246,
+      "target_ns": 6.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cpcal_tb",
+    "files": [
+      "build/fast/src/tb/cpcal_tb.sv"
+    ],
+    "inc": [
+      "build/fast/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1 +drop=outlier",
+      "+test=reset_core +seed=2 +drop=reset_core +eco=resets",
+      "+test=reset_reg +seed=3 +drop=reset_reg,reset_reg:loading +eco=reload,version",
+      "+test=resets_both +seed=4 +drop=resets_both",
+      "+test=swap +seed=5 +drop=loading +eco=t5",
+      "+test=stall +seed=6 +drop=wrap",
+      "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7 +drop=step",
+      "+test=cases +cases=dr1,fade,extreme_min +seed=8 +drop=loop_delay",
+      "+test=cases +cases=dr2,extreme_max,strong_early,strong_late +seed=9 +drop=thresholds",
+      "+test=cases +cases=leakage,walsh +seed=10 +drop=status",
+      "+test=traffic +seed=11 +drop=toggle",
+      "+test=swap +seed=12 +swap_busy +drop=swap"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cpcal_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/fast/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_solve_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
