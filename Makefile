@@ -294,6 +294,9 @@ CI_ECO_FUNCTION = $(MAKE) --no-print-directory eco-src && \
 	signoff run signoff/cpcal_drop_eco.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-eco-function
 CI_ECO_EARLY = $(MAKE) --no-print-directory eco-synth && \
 	signoff run signoff/cpcal_drop_eco.toml --early build/drop_eco/synth/cpcal.v --out $(BUILD)/signoff/ci-eco-early
+CI_FAST_FLOW = $(MAKE) --no-print-directory fast-gpl || \
+	{ tail -n 20 $$(ls -t $(foreach stage,synth floorplan scan pdn gpl,$(FAST_BUILD)/$(stage)/*.log) 2>/dev/null | head -n 1); false; }
+CI_FAST_EARLY = signoff run signoff/cpcal_fast.toml --early $(FAST_BUILD)/gpl/cpcal.def --out $(BUILD)/signoff/ci-fast-early
 define ci_step
 	@echo "ci: $(1) started"; \
 	start=$$(date +%s); \
@@ -330,6 +333,8 @@ ci:
 	$(call ci_step,eco-function,$(CI_ECO_FUNCTION))
 	$(call ci_step,eco-lags3,$(MAKE) --no-print-directory eco-lags3)
 	$(call ci_step,eco-early,$(CI_ECO_EARLY))
+	$(call ci_step,fast-flow,$(CI_FAST_FLOW))
+	$(call ci_step,fast-early,$(CI_FAST_EARLY))
 	@echo "ci: every step passed"
 	@cat $(CI_LOG)/times.txt
 
@@ -612,3 +617,16 @@ $(FAST_SRC)/applied: $(FAST_SRC)/inputs $(ECO_SRC)/applied
 
 fast-%: $(FAST_SRC)/applied floorplan
 	$(MAKE) --no-print-directory REVISION=fast BUILD=$(FAST_BUILD) $*
+
+# The grade's T5 and ENABLE sweep runs at its design file's clk_core period
+# and at exactly 6.25 ns; the self-test shows that planted logs fail
+.PHONY: fast-period-runs
+fast-period-runs: $(FAST_SRC)/applied
+	bash tests/fast/period_runs.sh --selftest && bash tests/fast/period_runs.sh $(FAST_BUILD)/period_runs
+
+# The grade's reset tree, memory clock leads and read paths, on the routed
+# layout's extracted wires; it fails where a memory clock misses its lead
+.PHONY: grade-report
+grade-report: $(BUILD)/route/cpcal.odb flow/grade_report.tcl flow/reset_tree.tcl
+	STAGE=route $(LAYOUT) flow/grade_report.tcl > $(BUILD)/route/grade_report.log 2>&1; \
+		status=$$?; grep '^report: \|^reset tree: ' $(BUILD)/route/grade_report.log; exit $$status
