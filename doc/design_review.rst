@@ -17,7 +17,8 @@ run of the testbench by its test name, and a bench case is one of the cases
 under ``tests/cases`` run by the bench. A layout run is a record in
 ``runs/``. DR-5 and DR-20 to DR-29 belong to the final drop, whose bench
 runs carry a ``+drop=`` part after the base test (for example run workload
-with ``+drop=outlier``), and DR-30 to DR-34 belong to revision 3.
+with ``+drop=outlier``), DR-30 to DR-34 belong to revision 3, and DR-35 to
+DR-40 belong to the 160 MHz speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,93 @@ the base runs on it unchanged.
      - cases ``eco_outlier`` and ``eco_loading`` in the bench and in gate
        simulation of the final netlist (LAGS = 2, runs 16 and 17), and
        ``make eco-lags3`` on the RTL at LAGS = 3 (run 17)
+
+Review of the 160 MHz speed grade
+---------------------------------
+
+The speed grade runs revision 3's RTL and testbench with ``clk_core`` at
+6.25 ns, as :doc:`spec` describes under 160 MHz speed grade. Its plan was
+reviewed for the paths that the shorter cycle leaves short, for the core
+reset's release, for the clocks of the testbench, and for the times that the
+specification gives. The checks in the table are those of the speed grade
+(sign-off configuration ``cpcal_fast``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-35
+     - The SRAM read budget allowed 0.1 ns of setup at the DOUT register
+       (``sg13g2_sdfrbpq_1``), which needs up to 0.32 ns at the slow
+       corner. With the 64x64 macro's DOUT at 5.46 ns with OCV, the read
+       leaves +0.25 ns at zero skew, and +0.14 ns at the slowest entry of
+       the macro's timing table.
+     - serious
+     - Each macro's clock is planned to arrive at least 0.2 ns before its
+       DOUT registers at the slow corner. The macro's inputs can give that
+       time, because their setup is at most 0.48 ns. The sequence memories
+       get no third read cycle, because the chip bus must reach its pins
+       within four cycles.
+     - setup at the slow corner in sign-off of the routed grade, with every
+       path from a DOUT listed with its clock skew (run 18)
+   * - DR-36
+     - At 6.25 ns against 20 ns the testbench cannot reach every landing.
+       A segment of 2,048 x 6.25 ns equals 640 x 20 ns, and each segment
+       boundary keeps its phase to ``clk_reg``. A CTRL write then lands
+       only on core cycles 3, 6, 9, 12 and 15 of each 16 core cycles. Some
+       of T5's ENABLE falls cannot occur, and the drop's ENABLE sweep misses
+       7 offsets in 16.
+     - serious
+     - The grade runs the testbench with ``clk_core`` at 6.246 ns
+       (``+period_ns=6.246``) and ``clk_reg`` at 20 ns. The clocks then
+       drift by about 8 ns a segment, as asynchronous clocks do.
+     - T5 landings and the ENABLE sweep at 6.246 ns in sign-off's bench,
+       and a recorded run at 6.25 ns
+   * - DR-37
+     - Release registers per region would break scan shift. ``test_mode``
+       bypasses only the synchronisers, and a release register behind the
+       bypass is a scan flop in a ``clk_core`` chain. The first 0 shifted
+       through it clears its region asynchronously.
+     - serious
+     - The core reset's release is carried from the synchroniser by a
+       buffer tree, planned by region and balanced like a clock. No release
+       registers are used.
+     - scan shift simulation through every chain with random patterns,
+       which hold zeros, and the recovery slack of the reset tree at the
+       slow corner
+   * - DR-38
+     - The drop's worst path, tap generator m0 to h0 (+0.733 ns at 7.27 ns,
+       33 stages), was taken for a buffering problem. It holds no repair
+       buffer. It is a constant multiply and negate in small cells, and at
+       6.25 ns it comes to about -0.29 ns.
+     - moderate
+     - Synthesis against 6.25 ns and sizing come first. If the path is still
+       short at placement, a register goes between the constant multiply
+       and the negate and saturation, which adds 16 cycles (1,528 in all).
+     - placed timing of that path after the grade's first synthesis, and
+       the solve cycles on the testbench
+   * - DR-39
+     - Release registers would move the core's release to the third
+       ``clk_core`` edge. Revision 3's testbench, which the grade runs
+       unchanged, checks the old latency.
+     - moderate
+     - The buffer tree of DR-37 keeps the latency.
+     - the testbench's reset runs on the grade's RTL and final netlist
+   * - DR-40
+     - Times in the specification held for one clock only. The withheld
+       counters wrap after 256 withheld segments, 3.28 ms at 160 MHz
+       against 3.81 ms at 137.5 MHz. Software that reads them each 3.5 ms
+       would see 273 withheld dumps as 17. The plan's figures were
+       also off for the grade. The beam stages are 1.9 to 2.0 mm apart, not
+       1.6 mm, with about 5.3 ns for the path, and the cycle budget holds
+       one solver stage and two result stages (1,592 cycles), not one of
+       each only.
+     - minor
+     - The specification gives the times that software uses in segments or
+       for each grade.
+     - a reading of the grade's section of :doc:`spec`

@@ -19,12 +19,13 @@ rst_core_n     active low, asserted asynchronously, at least 160 ns
 rst_reg_n      active low, asserted asynchronously, at least 160 ns
 =============  ============================================================
 
-The minimum reset length is 8 ``clk_reg`` cycles (22 ``clk_core`` cycles),
-and both clocks must run during it. Only then are both synchronisers and the
-register handshake cleared in either direction. The block releases each
-reset through its own synchroniser, so you need not align the release with
-either clock. Each reset clears its own domain only, so you can reset the
-core while the register port stays up, and the other way round.
+The minimum reset length is 8 ``clk_reg`` cycles (22 ``clk_core`` cycles at
+137.5 MHz), and both clocks must run during it. Only then are both
+synchronisers and the register handshake cleared in either direction. The
+block releases each reset through its own synchroniser, so you need not
+align the release with either clock. Each reset clears its own domain only,
+so you can reset the core while the register port stays up, and the other
+way round.
 
 Power
 -----
@@ -150,7 +151,9 @@ Views
 
 ``make views`` builds these views for the base in ``build/views`` and for
 the final drop in ``build/drop/views``, and ``make eco-views`` builds revision
-3's in ``build/drop_eco/views``, with the base's pins in its LEF. Each
+3's in ``build/drop_eco/views``, with the base's pins in its LEF.
+``make fast-views`` builds the speed grade's in ``build/fast/views`` and
+compares its LEF with the base's pin by pin. Each
 corner's Liberty and SPEF are written in a session with that corner alone, so
 the fast view holds the fast corner's clock-to-output delays.
 
@@ -210,3 +213,66 @@ writes 0 there, turns the recovery rule off. On revision 3 such software runs
 unchanged, and ``RELOAD`` keeps its reset value of 8 unless software writes it
 with bit 31 set. Software written for the drop that changes ``RELOAD`` must
 set bit 31 in that write on revision 3.
+
+160 MHz speed grade
+-------------------
+
+The 160 MHz speed grade (release 1.4) is revision 3 with ``clk_core`` at
+160 MHz, for terminals with a 20 Mchip/s code. Its function and registers
+are revision 3's, and its layout is built anew from synthesis. The outline
+(2,053.44 x 1,372.80 um), the pins and their order, the macro places and the
+supply feed points are the base's. The grade therefore takes the place of
+any other revision without a change to the chip's floorplan or straps.
+``VERSION`` reads 3 as on revision 3, and software must tell the grades
+apart by the chip's identification.
+
+=============  ============================================================
+pin            what the chip must provide
+=============  ============================================================
+clk_core       160 MHz (6.25 ns), on the west edge
+clk_reg        50 MHz, on the south edge, asynchronous to clk_core
+rst_core_n     active low, asserted asynchronously, at least 160 ns
+rst_reg_n      active low, asserted asynchronously, at least 160 ns
+=============  ============================================================
+
+The minimum reset length is still 8 ``clk_reg`` cycles, which is 25.6
+``clk_core`` cycles at 160 MHz. Scan shift runs at 25 MHz on both clock pins,
+as for the other revisions.
+
+The port budgets are the other revisions' in nanoseconds, because the
+neighbours' registers and the wires to the block do not get faster. Your
+side of each interface keeps its time, and the block's side of each
+``clk_core`` cycle is 1.02 ns shorter (:doc:`interface` gives what is left
+for each port). Minimum delays are 0 ns, delays count from the mean clock
+arrival at the registers, each input is driven by ``sg13g2_buf_4`` and each
+output carries 10 fF.
+
+================  ======================================  ==================================
+interface         ports                                   budget
+================  ======================================  ==================================
+beam bus in       ``beam_in``                             input 2.9 ns of clk_core
+coupled sum       ``sum_i``, ``sum_q``                    input 3.6 ns of clk_core
+beam bus out      ``beam_out``                            output 3.3 ns of clk_core
+chip bus          ``chip_data``                           output 2.9 ns of clk_core
+correction bus    ``corr_valid``, ``corr_chain``,         3.3 ns of clk_core, in and out
+                  ``corr_word``, ``corr_data``,
+                  ``corr_ready``
+register port     ``reg_*``                               7.0 ns of clk_reg, in and out
+test              ``scan_in``, ``scan_out``               16 ns of the 40 ns shift clock
+================  ======================================  ==================================
+
+The clock uncertainty (220 ps for setup, 50 ps for hold) and the corners
+(slow_1p08V_125C with 5 % on-chip variation, and hold also at
+fast_1p32V_m40C) are those of the other revisions.
+
+The grade's constraints bound the register port's crossings, from
+``clk_reg`` to ``clk_core`` and back, by one ``clk_core`` period, which is
+6.25 ns in both modes against 7.0 ns in the released revisions. The bound
+from the reset pins to their synchronisers stays 5.0 ns in func mode, below
+one core period, so that an assertion reaches both synchronisers within the
+cycle in which it arrives.
+
+The grade's power target is at most 44.85 mW at the workload, which keeps
+its energy per sample within 10 % of revision 3's (35.04 mW x 160 / 137.5 x
+1.10). Its static IR drop stays within 3 % on each rail with the straps and
+feed points given under `Power`_.

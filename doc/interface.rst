@@ -117,9 +117,10 @@ sequence read, no swap pending                    5 Tc to 6 Tc  5 or 6     100 o
 table, average or results memory                  over 3 Tc     5 or more  100 or more
 ================================================  ============  =========  ===========
 
-The edges and times are those of 137.5 MHz and 50 MHz. A memory that the
-engine owns adds its wait, as does a sequence access or SWAP write while a
-swap is pending. For other clock rates the shortest access takes
+The edges and times are those of 137.5 MHz and 50 MHz, and `160 MHz speed
+grade`_ gives the grade's. A memory that the engine owns adds its wait, as
+does a sequence access or SWAP write while a swap is pending. For other
+clock rates the shortest access takes
 ``4 + floor(2 Tc / Tr)`` edges and a register access at most
 ``3 + ceil(3 Tc / Tr)``. The values are those of a zero-delay simulation,
 which the testbench checks on every access. In silicon either synchroniser
@@ -284,7 +285,71 @@ Each reset is asserted asynchronously and released through a two-flop reset
 synchroniser in its domain. ``rst_core_n`` also reaches the clk_reg side
 through a synchroniser of its own, which clears the acknowledge synchroniser.
 Each reset must be asserted for at least 8 ``clk_reg`` cycles (160 ns, 22
-``clk_core`` cycles), which clears both synchronisers and the handshake in
-either direction. SRAM contents and the registers that drive SRAM address and
-data pins are not reset. In shift mode, ``test_mode`` bypasses both reset
-synchronisers.
+``clk_core`` cycles at 137.5 MHz), which clears both synchronisers and the
+handshake in either direction. SRAM contents and the registers that drive
+SRAM address and data pins are not reset. In shift mode, ``test_mode``
+bypasses both reset synchronisers.
+
+160 MHz speed grade
+-------------------
+
+The 160 MHz speed grade has revision 3's ports, protocols, register map and
+reset behaviour, with ``clk_core`` at 160 MHz (6.25 ns). ``clk_reg`` stays at
+50 MHz and the shift mode at 25 MHz on both clock pins. The register fields
+hold no times. The withheld counters and ``STATUS.RELOADS`` count dumps and
+wrap sooner at 160 MHz, as :doc:`spec` gives under 160 MHz speed grade.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are those of the `Ports`_ table, in nanoseconds, with the
+same minimum delays, drivers and loads. The block's part of each
+``clk_core`` cycle is therefore 1.02 ns shorter than at 137.5 MHz. The table
+gives what is left inside the block once the budget and the 0.22 ns setup
+uncertainty are taken from the period.
+
+==================================  ===============  =====================  =========  =========
+ports                               budget           path inside the block  137.5 MHz  160 MHz
+==================================  ===============  =====================  =========  =========
+beam_in                             input 2.9 ns     pin to edge register   4.15 ns    3.13 ns
+sum_i, sum_q                        input 3.6 ns     pin to edge register   3.45 ns    2.43 ns
+beam_out                            output 3.3 ns    edge register to pin   3.75 ns    2.73 ns
+chip_data                           output 2.9 ns    edge register to pin   4.15 ns    3.13 ns
+corr_* outputs                      output 3.3 ns    edge register to pin   3.75 ns    2.73 ns
+corr_ready                          input 3.3 ns     pin to the skid        3.75 ns    2.73 ns
+                                                     buffer's enable
+reg_* (``clk_reg``)                 7.0 ns, in and   pin to register and    12.78 ns   12.78 ns
+                                    out              register to pin
+==================================  ===============  =====================  =========  =========
+
+The scan ports keep their 16 ns of the 40 ns shift clock.
+
+Register port latency
+~~~~~~~~~~~~~~~~~~~~~
+
+At 160 MHz and 50 MHz the acknowledge comes after these edges, counted as
+under `Latency`_:
+
+================================================  ============  =========  ===========
+access                                            t             edges      ns
+================================================  ============  =========  ===========
+register, unmapped address, write to 0x400-0x4FF  2 Tc to 3 Tc  4          80
+sequence write, no swap pending                   3 Tc to 4 Tc  4 or 5     80 or 100
+sequence read, no swap pending                    5 Tc to 6 Tc  5          100
+table, average or results memory                  over 3 Tc     4 or more  80 or more
+================================================  ============  =========  ===========
+
+A register access takes 4 edges, and the core has cleared its acknowledge
+4 edges after ``reg_ack`` rose. A host that lowers ``reg_req`` at
+once sees ``reg_ack`` fall 3 edges later, and one that waits 4 edges or more
+sees it fall at the edge that samples ``reg_req`` low. With a late
+synchroniser in silicon a register access still takes up to 6 edges
+(120 ns). The settle time after a withdrawn request is the same as at
+137.5 MHz.
+
+Reset length
+~~~~~~~~~~~~
+
+Each reset must be asserted for at least 8 ``clk_reg`` cycles (160 ns), which
+is 25.6 ``clk_core`` cycles at 160 MHz. The core leaves reset on the same
+``clk_core`` edge after the release of ``rst_core_n`` as in revision 3.

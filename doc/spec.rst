@@ -10,7 +10,8 @@ complex gain and four fractional-delay taps on the correction bus. The
 264-bit beam bus passes through the block from west to east with exactly two
 register stages. The block is one flat level, ``cpcal``, in IHP SG13G2, clocked
 by ``clk_core`` at 137.5 MHz (7.2727 ns) with a register port on ``clk_reg``
-at 50 MHz.
+at 50 MHz. The 160 MHz speed grade runs revision 3 with ``clk_core`` at
+160 MHz (see `160 MHz speed grade`_).
 
 This document is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. Ports, registers and the bus
@@ -437,7 +438,7 @@ Register port and resets
 The register port crosses from ``clk_reg`` to ``clk_core`` with a four-phase
 level handshake, described with its timing in :doc:`interface`. Each reset
 clears its own domain alone, and each must be asserted for at least 8
-``clk_reg`` cycles (160 ns, 22 ``clk_core`` cycles).
+``clk_reg`` cycles (160 ns, 22 ``clk_core`` cycles at 137.5 MHz).
 
 Final drop: outlier gate
 ------------------------
@@ -543,8 +544,9 @@ dump. The counters run free, wrap from 255 to 0, are cleared only by
 ``rst_core_n`` and ignore writes. To count the withheld dumps of a chain over
 an interval, you read its counter at both ends and take the difference
 modulo 256. That is exact while fewer than 256 dumps of the chain are
-withheld between two reads, which at one dump per segment is 3.8 ms. No count
-is lost between a read and a clear, because there is no clear.
+withheld between two reads. At one dump per segment that is 256 segments,
+3.81 ms at 137.5 MHz (see `160 MHz speed grade`_ for the grade's times). No
+count is lost between a read and a clear, because there is no clear.
 
 Only averaged dumps reach the gate. A discarded or dropped dump is neither
 withheld nor counted, and it neither adds to nor breaks a run of consecutive
@@ -574,7 +576,8 @@ good. Two rules bring it back:
 ``RELOAD`` = 0 turns the second rule off. Its reset value is 8, half the
 average's time constant at the reset ``AVG_SHIFT`` of 4, so that a burst of
 up to 7 outlier segments is rejected whole, while a chain that has lost
-track recovers within 9 averaged segments (134 us when no dump is dropped).
+track recovers within 9 averaged segments (134 us at 137.5 MHz when no dump
+is dropped).
 Every clear of the loaded bits (``rst_core_n``, a swap, the straddling dump,
 the first dump after ``ENABLE`` rises) also clears every ``c[k]``. Note that
 ``RELOAD`` lies in ``CTRL``, so in the drop every ``CTRL`` write sets it, and
@@ -714,3 +717,88 @@ A ``CTRL`` write with ``RELOAD_WRITE`` set is a ``RELOAD`` write of the drop
 in every other respect. During an average phase it follows the rule given
 under RELOAD written during a pass, and a write that sets ``SWAP`` as well
 does both, as :doc:`interface` tabulates under Where requests meet.
+
+160 MHz speed grade
+-------------------
+
+The 160 MHz speed grade (release 1.4, sign-off level ``cpcal_fast``) is
+revision 3 with ``clk_core`` at 160 MHz (6.25 ns). It keeps the function
+and registers of revision 3, and ``VERSION`` reads revision 3 in it too.
+Software learns the grade from the chip's identification. What this document
+gives for revision 3 holds for the grade, and this section gives the times
+that change with the clock.
+
+Clocks
+~~~~~~
+
+A chip is still eight samples and a segment still 2,048 ``clk_core``
+cycles. The chip rate and the segment time follow the clock. ``clk_reg``
+stays at 50 MHz, asynchronous to ``clk_core``, and scan shift stays at
+25 MHz on both clock pins.
+
+===================  ================  ================
+quantity             137.5 MHz         160 MHz
+===================  ================  ================
+clk_core period      7.2727 ns         6.25 ns
+chip rate            17.1875 Mchip/s   20 Mchip/s
+segment              14.895 us         12.8 us
+clk_reg period       20 ns             20 ns
+===================  ================  ================
+
+Cycle counts
+~~~~~~~~~~~~
+
+The grade's cycle counts equal those of revision 3. The counts that the
+testbench and the workload figure depend on are listed below, in
+``clk_core`` cycles with ``SWEEPS`` = 3.
+
+=====================================================  ===========  ===========
+count                                                  LAGS = 3     LAGS = 2
+=====================================================  ===========  ===========
+dump                                                   1            1
+average phase                                          105          73
+solve phase                                            824          869
+result phase                                           563          563
+dump to the last correction word (``solve_cycles``)    about 1,500  1,512
+limit of that interval                                 1,600        1,600
+sweep pipeline, read of a term to the write of x[i]    at most 13   at most 13
+chip bus, sequence SRAM clock edge to the pins         at most 4    at most 4
+beam bus, ``beam_in`` to ``beam_out``                  2            2
+=====================================================  ===========  ===========
+
+Times for software
+~~~~~~~~~~~~~~~~~~
+
+Software must count its intervals in segments, or take the times for the
+grade that it runs on. A program that reads the withheld counters each
+3.5 ms, for example, loses no count at 137.5 MHz, where fewer than 256
+segments fit in that time. At 160 MHz 273 segments fit in it, and 273
+withheld dumps read as 17.
+
+============================================  =========================  ===========  ===========
+time                                          cycles or segments         137.5 MHz    160 MHz
+============================================  =========================  ===========  ===========
+segment                                       2,048 ``clk_core`` cycles  14.895 us    12.8 us
+dump to the last correction word, LAGS = 2    1,512 ``clk_core`` cycles  11.0 us      9.45 us
+limit of the solve and result pass            1,600 ``clk_core`` cycles  11.6 us      10.0 us
+wait of an engine memory access, at most      one segment                14.9 us      12.8 us
+withheld counter wrap                         256 withheld dumps, at     3.81 ms      3.28 ms
+                                              least 256 segments
+recovery of a locked-out chain at RELOAD = 8  9 averaged segments        134 us       115 us
+============================================  =========================  ===========  ===========
+
+The register port's latency is counted in ``clk_reg`` edges, and
+:doc:`interface` gives it for each grade.
+
+Reset length
+~~~~~~~~~~~~
+
+Each reset must be asserted for at least 8 ``clk_reg`` cycles (160 ns), which
+is 25.6 ``clk_core`` cycles at 160 MHz. Both clocks must run during it.
+
+The core leaves reset on the same ``clk_core`` edge after the release of
+``rst_core_n`` as in revision 3. To keep that latency, the synchroniser's
+output reaches the regions through a balanced buffer tree and not through
+release registers. A release register would also be a scan flop behind the
+synchroniser's ``test_mode`` bypass, and the first 0 shifted through it would
+clear its region.
