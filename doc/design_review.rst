@@ -412,7 +412,9 @@ specification gives. The checks in the table are those of the speed grade
        get no third read cycle, because the chip bus must reach its pins
        within four cycles.
      - setup at the slow corner in sign-off of the routed grade, with every
-       path from a DOUT listed with its clock skew (run 18)
+       path from a DOUT listed with its clock skew; each memory clock leads
+       its read registers by 0.51 to 0.72 ns, and the worst DOUT path has
+       +0.735 ns (run 18, ``make fast-grade-report``)
    * - DR-36
      - At 6.25 ns against 20 ns the testbench cannot reach every landing.
        A segment of 2,048 x 6.25 ns equals 640 x 20 ns, and each segment
@@ -425,7 +427,11 @@ specification gives. The checks in the table are those of the speed grade
        (``+period_ns=6.246``) and ``clk_reg`` at 20 ns. The clocks then
        drift by about 8 ns a segment, as asynchronous clocks do.
      - T5 landings and the ENABLE sweep at 6.246 ns in sign-off's bench,
-       and a recorded run at 6.25 ns
+       and a recorded run at 6.25 ns (``make fast-period-runs``, run 18).
+       T5 lands 1 1 1 1 at 6.246 ns and 0 0 0 0 at 6.25 ns. The ENABLE
+       sweep stops at both periods, because its clk_reg edges are 3.2 core
+       cycles apart and can step over a three-cycle window; it is listed in
+       ``signoff/pending``
    * - DR-37
      - Release registers per region would break scan shift. ``test_mode``
        bypasses only the synchronisers, and a release register behind the
@@ -435,9 +441,9 @@ specification gives. The checks in the table are those of the speed grade
      - The core reset's release is carried from the synchroniser by a
        buffer tree, planned by region and balanced like a clock. No release
        registers are used.
-     - scan shift simulation through every chain with random patterns,
-       which hold zeros, and the recovery slack of the reset tree at the
-       slow corner
+     - scan shift simulation through every chain of the final netlist
+       with random patterns, which hold zeros, and the recovery slack of
+       the reset tree at the slow corner, +2.50 ns (run 18)
    * - DR-38
      - The drop's worst path, tap generator m0 to h0 (+0.733 ns at 7.27 ns,
        33 stages), was taken for a buffering problem. It holds no repair
@@ -447,15 +453,17 @@ specification gives. The checks in the table are those of the speed grade
      - Synthesis against 6.25 ns and sizing come first. If the path is still
        short at placement, a register goes between the constant multiply
        and the negate and saturation, which adds 16 cycles (1,528 in all).
-     - placed timing of that path after the grade's first synthesis, and
-       the solve cycles on the testbench
+     - placed timing of that path after the grade's first synthesis,
+       +0.302 ns, so no register was added, and the solve cycles on the
+       testbench, 1,512 (run 18)
    * - DR-39
      - Release registers would move the core's release to the third
        ``clk_core`` edge. Revision 3's testbench, which the grade runs
        unchanged, checks the old latency.
      - moderate
      - The buffer tree of DR-37 keeps the latency.
-     - the testbench's reset runs on the grade's RTL and final netlist
+     - the testbench's reset runs on the grade's RTL and final netlist,
+       which pass (run 18)
    * - DR-40
      - Times in the specification held for one clock only. The withheld
        counters wrap after 256 withheld segments, 3.28 ms at 160 MHz

@@ -605,3 +605,52 @@ it. The second lists what each of those groups has left for a later change.
      - flop, 8 xor2, mux2 spare_19_11 (output pin under another net's Metal2), 3 nand2, 4 nor2, 1 inv
    * - 20
      - flop, 8 xor2, 1 mux2, 4 nand2, 4 nor2, 2 inv, buf
+
+160 MHz speed grade
+-------------------
+
+The speed grade (``make fast-gds``) is laid out anew from its own synthesis
+at 6.25 ns, in the base's floorplan. Its floorplan stage reads the base's
+floorplan DEF, so the outline, rows, tracks, pins, pin order, macro places
+and orientations, blockages and register regions are the base's. The power
+grid, the spare groups and the decap follow the base's plan, and the supply
+feed points are the base's. The sign-off command's frozen check holds the
+ports, pins, pin order and outline to the base's final DEF, and the grade's
+LEF has the base's 729 pins and 854 shapes. No macro was moved, because no
+placed or routed report showed a path that a move would shorten: the read
+paths from the memories kept at least 0.7 ns of slack.
+
+The grade differs from the base in two places, both set in
+``flow/fast.tcl`` and used by the shared stage scripts only when the grade
+is built.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset's release is carried from the synchroniser's test_mode
+multiplexer to the 5,027 clear pins of ``clk_core`` by a planned buffer
+tree, built in the placement stage by ``flow/reset_tree.tcl``. The clear pins
+are split by region into clusters of at most eight, every pin is five
+buffers below the multiplexer, and each buffer stands at the middle of its
+loads and is sized for about 0.25 ns of delay. The tree's nets are kept from
+later repair. In the released levels repair buffered the same net with up to
+22 buffers in series, which at 6.25 ns left the release's recovery at
++0.18 ns. The tree gives +2.50 ns at the slow corner, with an insertion of
+1.05 to 2.37 ns from the multiplexer (0.37 to 0.85 ns at the fast corner).
+
+The release still leaves the synchroniser on the same clock edge, so the
+core comes out of reset on the same cycle as in revision 3. The grade has no
+release register per region: such a register would sit in a scan chain
+behind the synchroniser's bypass, and the first 0 shifted through it would
+clear its region.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Every memory clock pin must arrive at least 0.2 ns before the registers that
+capture its read data, at the slow corner, because the macro's clock to
+output (5.13 to 5.46 ns with derating) leaves little of the 6.25 ns cycle.
+Each pin hangs on the clock net ahead of its read registers' clock gate, as
+in the released levels, and that already gives a lead of 0.51 to 0.72 ns.
+``make fast-grade-report`` checks the lead and lists every path from a DOUT
+with its clock skew (run 18).
