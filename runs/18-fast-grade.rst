@@ -76,6 +76,9 @@ insertion from the multiplexer   up to about 4.9 ns        1.05 to 2.37 ns
 worst removal slack (fast)       \-                        +0.31 ns
 ===============================  ========================  ========================
 
+The trial sign-off below gives the same recovery slack, +2.519 ns at the
+slow corner, from ``u_rst_core.stage2`` to a dump register of chain 15.
+
 The tree is balanced in depth but not in delay: its insertion spreads over
 1.32 ns at the slow corner (0.48 ns at the fast corner), because clusters in
 sparse regions carry longer wires. The spread costs nothing here, since the
@@ -91,8 +94,8 @@ its DOUT registers by 0.51 to 0.72 ns at the slow corner, more than the
 0.2 ns that DR-35 asks for, so the hang point was kept. ``make
 fast-grade-report`` checks the lead (it fails below ``memory_clock_lead`` of
 ``flow/fast.tcl``; it was seen to fail at a planted lead of 0.6 ns) and
-writes every path from a DOUT with its clock skew
-(``build/fast/report/dout_paths.csv``, 288 paths).
+writes every path from a DOUT with its clock skew. The list of this run, 288
+paths, is ``runs/18-dout-paths.csv``.
 
 ========================  ===========  ===========  ================
 memory                    clock pin    least lead   worst DOUT slack
@@ -109,6 +112,9 @@ u_xcorr2                  1.359 ns     0.574 ns     +0.788 ns
 Figures are the flow's, on the routed layout's extraction at the slow corner.
 The worst DOUT path of all 288 starts at ``u_xcorr1``'s ``A_DOUT[15]``
 (+0.735 ns, skew +0.511 ns).
+
+No other skew is spent on purpose: the clock trees are built with a skew
+bound of 0.15 ns and no useful skew, as in the released levels.
 
 Repair buffers on wide enables
 ------------------------------
