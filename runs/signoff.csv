@@ -41,3 +41,17 @@ cpcal_drop_eco,setup_slack_ns,0.732593
 cpcal_drop_eco,synth_cells,67334
 cpcal_drop_eco,timed_endpoints,54416
 cpcal_drop_eco,wire_length_um,4.37795e+06
+cpcal_fast,bench_solve_cycles,1512
+cpcal_fast,cell_area_um2,1.34399e+06
+cpcal_fast,core_area_um2,2.77799e+06
+cpcal_fast,die_area_um2,2.81896e+06
+cpcal_fast,excepted_endpoints,12556
+cpcal_fast,exceptions,16
+cpcal_fast,hold_slack_ns,0.084748
+cpcal_fast,max_delays_ns,31.25
+cpcal_fast,period_ns,6.25
+cpcal_fast,power_mw,41.0257
+cpcal_fast,setup_slack_ns,0.374784
+cpcal_fast,synth_cells,68779
+cpcal_fast,timed_endpoints,54416
+cpcal_fast,wire_length_um,4.46135e+06
