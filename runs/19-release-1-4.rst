@@ -92,3 +92,40 @@ RTL comparison, random compare points       786 of 34,292
 
 ``runs/signoff.csv`` takes the grade's rows from this run, and the rows of
 the released levels did not change.
+
+Release bars
+------------
+
+``make signoff RELEASE=1`` then ran in the same clone on the same layouts,
+against the recorded figures (19:21 to 20:44). It ended with exit status 2,
+because the grade's open items fail the release bars:
+
+::
+
+   SIGNOFF PASS cpcal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cpcal_drop: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cpcal_drop_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL cpcal_fast (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+The base, the drop and revision 3 passed the release bars and every project
+check again. The grade passed every check but the four of the ENABLE sweep
+run, and every project check.
+
+Density and extra rules
+-----------------------
+
+The grade's density configuration (``signoff/cpcal_fast_density.toml
+--only drc``, on the working tree's filled GDS of the same DEF) found only
+TM2.c, the chip's TopMetal2 density minimum, which the block leaves to the
+chip and which has its pending row as for the other levels:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 1492 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+The first tries of the density run and of the kit's extra rules, beside
+the release run, were ended by the out-of-memory killer. Both had been
+started with ``oom_score_adj`` 1000, so that the killer took them and not
+the release run. The density run above is a second try (20:15 to 20:40),
+and the extra rules were started again alone at 20:45.
