@@ -128,4 +128,10 @@ The first tries of the density run and of the kit's extra rules, beside
 the release run, were ended by the out-of-memory killer. Both had been
 started with ``oom_score_adj`` 1000, so that the killer took them and not
 the release run. The density run above is a second try (20:15 to 20:40),
-and the extra rules were started again alone at 20:45.
+and the extra rules were started again alone at 20:45. They passed
+(``signoff/cpcal_fast_extra.toml --only drc``, on the working tree's filled
+GDS of the same DEF):
+
+::
+
+   PASS  drc          3 of 3 items passed, 1877 s
