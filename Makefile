@@ -335,6 +335,7 @@ ci:
 	$(call ci_step,eco-early,$(CI_ECO_EARLY))
 	$(call ci_step,fast-flow,$(CI_FAST_FLOW))
 	$(call ci_step,fast-early,$(CI_FAST_EARLY))
+	$(call ci_step,fast-sweep,$(MAKE) --no-print-directory fast-sweep)
 	@echo "ci: every step passed"
 	@cat $(CI_LOG)/times.txt
 
@@ -623,6 +624,20 @@ fast-%: $(FAST_SRC)/applied floorplan
 .PHONY: fast-period-runs
 fast-period-runs: $(FAST_SRC)/applied
 	bash tests/fast/period_runs.sh --selftest && bash tests/fast/period_runs.sh $(FAST_BUILD)/period_runs
+
+# The grade's ENABLE sweep run, with the landing search of eco/fast/tb.patch,
+# in Verilator: at the grade's period (must pass), at exactly 6.25 ns
+# (recorded), and with a planted window that no edge reaches (must fail on
+# the search's bound); fast-sweep-revision3 runs it on revision 3's RTL at
+# 7.2727 ns, and fast-sweep-periods from 6.20 to 7.30 ns in 0.01 ns steps
+.PHONY: fast-sweep fast-sweep-revision3 fast-sweep-periods
+fast-sweep: $(FAST_SRC)/applied
+	bash tests/fast/sweep_runs.sh --selftest $(FAST_BUILD)/sweep && \
+		bash tests/fast/sweep_runs.sh grade $(FAST_BUILD)/sweep
+fast-sweep-revision3: $(FAST_SRC)/applied
+	bash tests/fast/sweep_runs.sh revision3 $(FAST_BUILD)/sweep_revision3
+fast-sweep-periods: $(FAST_SRC)/applied
+	bash tests/fast/sweep_runs.sh periods $(FAST_BUILD)/sweep_periods
 
 # The grade's reset tree, memory clock leads and read paths, on the routed
 # layout's extracted wires; it fails where a memory clock misses its lead

@@ -25,7 +25,7 @@ summary="$log_dir/summary.txt"
 exact_period=6.25
 
 # List the bench's landing messages
-landing_messages="no clk_reg edge reaches|the edge for cycle [0-9]+ after the boundary at [0-9]+ was lost|ENABLE fell -?[0-9]+ cycles after the injector's boundary, outside|ENABLE never fell"
+landing_messages="no clk_reg edge reache[sd]|the edge for cycle [0-9]+ after the boundary at [0-9]+ was lost|ENABLE fell -?[0-9]+ cycles after the injector's boundary, outside|ENABLE never fell"
 
 # Judge one log into verdict, landings and reason
 # A run at the grade's period must pass the bench and land in every cycle.
