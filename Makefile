@@ -382,17 +382,32 @@ signoff-revision: $(BUILD)/final/cpcal.odb $(BUILD)/final/cpcal.gds $(BUILD)/syn
 # two at a time. RECORD=1 writes the runs' figures to runs/signoff.csv, and
 # RELEASE=1 holds them to the release bars; the sign-off command takes one of
 # the two in a run, never both.
+#
+# Disk and memory: revision 3's sign-off plants each of its ten faults in a
+# copy of the project and its build under the temporary folder, ten at a
+# time; run 19's first record run filled the disk there. The target first
+# checks for SIGNOFF_DISK_GB free (default 60 GB, for the build's growth and
+# the copies; the run record gives the measured peak) and for 40 GB of
+# memory, then samples both every 20 s into build/signoff-disk.csv, and
+# prints the peaks at the end.
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_DISK_GB ?= 60
 .PHONY: signoff-revision signoff-base
 signoff:
-	$(MAKE) --no-print-directory gds $(BUILD)/synth/cpcal.v
-	$(MAKE) --no-print-directory drop-gds
-	$(MAKE) --no-print-directory eco-gds eco-synth $(ECO_BUILD)/netlist/final.v
-	$(MAKE) --no-print-directory fast-gds fast-synth
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base drop-signoff-revision \
-		eco-signoff-revision fast-signoff-revision || status=1; \
-	$(MAKE) --no-print-directory spares-check || status=1; \
+	@bash flow/disk_watch.sh check $(BUILD) $(SIGNOFF_DISK_GB)
+	@bash flow/disk_watch.sh watch $(BUILD) $(BUILD)/signoff-disk.csv & watch=$$!; \
+	status=0; \
+	{ $(MAKE) --no-print-directory gds $(BUILD)/synth/cpcal.v && \
+		$(MAKE) --no-print-directory drop-gds && \
+		$(MAKE) --no-print-directory eco-gds eco-synth $(ECO_BUILD)/netlist/final.v && \
+		$(MAKE) --no-print-directory fast-gds fast-synth; } || status=1; \
+	if [ $$status = 0 ]; then \
+		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-base drop-signoff-revision \
+			eco-signoff-revision fast-signoff-revision || status=1; \
+		$(MAKE) --no-print-directory spares-check || status=1; \
+	fi; \
+	kill $$watch; \
+	bash flow/disk_watch.sh peak $(BUILD)/signoff-disk.csv || status=1; \
 	exit $$status
 signoff-base:
 	$(MAKE) --no-print-directory signoff-revision
