@@ -428,10 +428,13 @@ specification gives. The checks in the table are those of the speed grade
        drift by about 8 ns a segment, as asynchronous clocks do.
      - T5 landings and the ENABLE sweep at 6.246 ns in sign-off's bench,
        and a recorded run at 6.25 ns (``make fast-period-runs``, run 18).
-       T5 lands 1 1 1 1 at 6.246 ns and 0 0 0 0 at 6.25 ns. The ENABLE
-       sweep stops at both periods, because its clk_reg edges are 3.2 core
-       cycles apart and can step over a three-cycle window; it is listed in
-       ``signoff/pending``
+       T5 lands 1 1 1 1 at 6.246 ns and 0 0 0 0 at 6.25 ns. With the locked
+       bench the ENABLE sweep stopped at both periods (run 18), because its
+       clk_reg edges are 3.2 core cycles apart and can step over a
+       three-cycle window. Run 20: the grade's bench (``eco/fast/tb.patch``)
+       lets a later phase take a window that its own phase cannot reach, and
+       the sweep passes at 6.246 ns on the RTL and both netlists (sign-off)
+       and at 6.25 ns (``make fast-sweep``)
    * - DR-37
      - Release registers per region would break scan shift. ``test_mode``
        bypasses only the synchronisers, and a release register behind the

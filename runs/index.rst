@@ -54,11 +54,15 @@ run    record                                 commit    WNS slow   TNS    hold f
 19     Release 1.4: the speed grade and the   deb54a9   +0.375 ns  0      +0.085 ns  8         0      1.344 mm2    55.3 %
        three released levels rebuilt byte
        for byte, recorded sign-off
+20     Release 1.4: the grade's landing       e63cef6   +0.375 ns  0      +0.085 ns  8         0      1.344 mm2    55.3 %
+       search, all four levels signed off
+       in one record run
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
 Run 17 rebuilt all three levels with DEFs byte-identical to run 16's, and
 run 19 rebuilt them again byte for byte beside the speed grade, whose row
-gives its own figures at 6.25 ns.
+gives its own figures at 6.25 ns. Run 20 rebuilt all four byte for byte;
+its row repeats the grade's figures.
 Run 16 rebuilt the base and the drop with DEFs byte-identical to run 15's,
 and routed only revision 3's changed nets, so it has no global-route
 overflow of its own.
