@@ -192,8 +192,32 @@ owed and taken, and the check of every cycle passing.
 The base's RTL comparison left 782 compare points on random cycles, the
 drop's 783 and revision 3's 785.
 
-``make signoff RELEASE=1`` was started in the same clone at 00:17, on the
-same layouts, after the record run; its result is added here when it ends.
+Release run
+-----------
+
+``make signoff RELEASE=1`` then ran in the same clone, on the same layouts,
+from 00:17 to 01:35 (exit status 0), and every level passed the release
+bars and every project check:
+
+::
+
+   SIGNOFF PASS cpcal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cpcal_drop: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cpcal_drop_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS cpcal_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+Its disk use peaked 5.7 GB above its start (the layouts were built), the
+fault copies at 3.1 GB, and memory at 39.2 GB, with the CI run below
+beside it for its first 40 minutes.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of c3f1ced with an empty HOME, beside
+the release run: 19 steps, 2,445 s of steps in all, of which the new
+``fast-sweep`` step (the self-test, the compile and the three runs of
+``make fast-sweep``) took 246 s. The grade's sweep at 6.246 ns therefore
+runs in CI.
 
 Disk and memory
 ---------------
