@@ -204,8 +204,8 @@ STATUS
 =======  =========  =====================================================
 bits     field      meaning
 =======  =========  =====================================================
-0        INJ_SET    set the injector reads, 0 = A, 1 = B
-1        COR_SET    set the correlators read
+0        INJ_SET    set the injector reads, 0 = A, 1 = B, 0 after rst_core_n
+1        COR_SET    set the correlators read, 0 after rst_core_n
 2        PENDING    a swap is pending
 5:4      PHASE      0 idle, 1 average, 2 solve, 3 result
 15:8     DROPPED    dumps dropped because the engine was busy, saturating at 255
@@ -223,47 +223,53 @@ revision 3), bits 11:8 give ``LAGS``. The other bits read 0.
 Where requests meet
 -------------------
 
-======================================  =====================================================
-case                                    outcome
-======================================  =====================================================
-sequence access, no swap pending        goes to the set that neither reader uses
-sequence access or SWAP, swap pending   waits until the swap completes, then goes to the new free set
-SWAP written while ENABLE = 0           completes at once; both readers change set
-ENABLE cleared while a swap is pending  the swap completes at once
-table access during solve or result     waits until the result phase ends
-average or results SRAM read            waits for the idle phase, or for the result pass to wait on the queue
-CTRL write during a pass                takes effect at once; HOLD and ENABLE are sampled when the average phase ends
-SWAP and RELOAD_WRITE in one write      revision 3: both take effect; RELOAD loads at the write, and the swap
-                                        starts and sets HOLD as for any SWAP write
-STATUS write and a counter increment    in one cycle, the clear wins
-A_REF or A_MIN written during a pass    the new value may apply from any chain of that pass onwards
-LOOP_DELAY written while ENABLE = 1     applies at the next rise of ENABLE
-THRESHOLD or withheld counter access    final drop: performed at once in every phase, never waits for the
-                                        engine
-THRESHOLD written in average phase      final drop: the chain's decision in that phase uses the old or the new
-                                        value (order is free); every average phase that starts after the
-                                        acknowledge uses the new value
-withheld counter read as a count lands  final drop: order is free; the read returns the count before or after
-                                        the increment, the next read shows it, and no count is lost
-withheld counter word written           final drop: ignored, the counters go on counting
-average SRAM read after withheld dump   final drop: in the idle phase that follows, every lag of the withheld
-                                        chain reads its value from before the segment, and the other chains
-                                        read their new averages
-RELOAD changed in average phase         final drop: each chain's check in that phase uses the old or the new
-                                        value (order is free); a chain whose consecutive count already reaches
-                                        the new value reloads at its next withheld dump. Revision 3: only a
-                                        CTRL write with RELOAD_WRITE = 1 changes RELOAD, and it does so as in
-                                        the final drop. After a write with RELOAD_WRITE = 0 every check uses
-                                        the value that RELOAD held before it
-swap at once during average phase       final drop: the clear is held until the phase's last write slot, so
-                                        every chain of the phase is gated on the loaded bits it started with
-ENABLE toggled during average phase     final drop: the phase completes with the gate; the clear of the first
-                                        dump after the rise is held until the phase's last write slot
-STATUS read as a reload is counted      final drop: order is free; the read returns RELOADS before or after
-                                        the reload, the next read shows it
-STATUS write and a reload together      final drop: the write clears DROPPED and WEAK only, and RELOADS counts
-                                        the reload
-======================================  =====================================================
+=========================================  ======================================================================
+case                                       outcome
+=========================================  ======================================================================
+sequence access, no swap pending           goes to the set that neither reader uses
+sequence access or SWAP, swap pending      waits until the swap completes, then goes to the new free set
+SWAP written, ENABLE 0 before or after it  completes at once; both readers change set
+ENABLE cleared while a swap is pending     the swap completes at once
+table access during solve or result        waits until the result phase ends
+average SRAM read                          waits for the idle phase, or for the result pass to wait on the queue
+results SRAM read                          performed at once outside the result phase, with the word of the last
+                                           pass; in the result phase it waits until the phase ends or the result
+                                           pass waits on the queue
+CTRL write during a pass                   AVG_SHIFT is taken at the start of each average phase, SWEEPS at the
+                                           start of each solve, LOOP_SHIFT from any chain of the running pass
+                                           onwards (as A_REF and A_MIN); HOLD and ENABLE are sampled when the
+                                           average phase ends
+SWAP and RELOAD_WRITE in one write         revision 3: both take effect; RELOAD loads at the write, and the swap
+                                           starts and sets HOLD as for any SWAP write
+STATUS write and a counter increment       in one cycle, the clear wins
+A_REF or A_MIN written during a pass       the new value may apply from any chain of that pass onwards
+LOOP_DELAY written while ENABLE = 1        applies at the next rise of ENABLE
+THRESHOLD or withheld counter access       final drop: performed at once in every phase, never waits for the
+                                           engine
+THRESHOLD written in average phase         final drop: the chain's decision in that phase uses the old or the new
+                                           value (order is free); every average phase that starts after the
+                                           acknowledge uses the new value
+withheld counter read as a count lands     final drop: order is free; the read returns the count before or after
+                                           the increment, the next read shows it, and no count is lost
+withheld counter word written              final drop: ignored, the counters go on counting
+average SRAM read after withheld dump      final drop: in the idle phase that follows, every lag of the withheld
+                                           chain reads its value from before the segment, and the other chains
+                                           read their new averages
+RELOAD changed in average phase            final drop: each chain's check in that phase uses the old or the new
+                                           value (order is free); a chain whose consecutive count already reaches
+                                           the new value reloads at its next withheld dump. Revision 3: only a
+                                           CTRL write with RELOAD_WRITE = 1 changes RELOAD, and it does so as in
+                                           the final drop. After a write with RELOAD_WRITE = 0 every check uses
+                                           the value that RELOAD held before it
+swap at once during average phase          final drop: the clear is held until the phase's last write slot, so
+                                           every chain of the phase is gated on the loaded bits it started with
+ENABLE toggled during average phase        final drop: the phase completes with the gate; the clear of the first
+                                           dump after the rise is held until the phase's last write slot
+STATUS read as a reload is counted         final drop: order is free; the read returns RELOADS before or after
+                                           the reload, the next read shows it
+STATUS write and a reload together         final drop: the write clears DROPPED and WEAK only, and RELOADS counts
+                                           the reload
+=========================================  ======================================================================
 
 Resets
 ------

@@ -54,8 +54,8 @@ A segment is 256 chips of 8 samples, 2,048 cycles. A sequence set holds 256
 words. Word ``c`` carries chain k's I chip in bit 2k and its Q chip in bit
 2k+1, where 0 stands for +1 and 1 for -1. The injector reads one word per chip
 from its set and holds it on ``chip_data`` for eight cycles, chips 0 to 255
-in order, then repeats the set. While ``ENABLE`` is 0, or the core is in
-reset, ``chip_data`` is 0.
+in order, then repeats the set. A rise of ``ENABLE`` restarts the set at chip
+0. While ``ENABLE`` is 0, or the core is in reset, ``chip_data`` is 0.
 
 The coupled sum arrives on ``sum_i`` and ``sum_q`` as 12-bit signed samples,
 one per cycle. Correlator sample ``n = 0`` of a segment is the sample on the
@@ -102,8 +102,10 @@ Which dumps are averaged
 
 A dump is discarded, not averaged, in three cases:
 
-* It is the first dump after ``ENABLE`` rises. That segment started before
-  the loop was full.
+* It is the first dump after ``ENABLE`` rises, the dump made ``LOOP_DELAY`` +
+  2,048 cycles after chip 0 first reaches ``chip_data`` after the rise. That
+  segment started before the loop was full. The first averaged dump comes one
+  segment later.
 * It is the first dump after the correlators changed set at a swap. That
   segment straddles two sets. Discarding it also clears every chain's loaded
   bit, so that the next dump, the first that is wholly of the new set, loads
@@ -418,18 +420,20 @@ Set swap and HOLD
 -----------------
 
 Software writes the set that neither reader uses, then writes ``SWAP`` = 1 in
-CTRL. SWAP is pending from that write until the correlators' next segment
-boundary. The injector changes set at its next segment boundary, and the
-correlators at theirs, ``LOOP_DELAY`` samples later. While SWAP is pending,
-sequence reads and writes and a second write of ``SWAP`` = 1 wait without an
-acknowledge. If ``ENABLE`` is 0 when SWAP is written, or is cleared while
-SWAP is pending, the swap completes at once for both readers and clears the
-loaded bits, so no access can wait for a boundary that never comes.
+CTRL. SWAP is pending from that write until two cycles after the
+correlators' boundary at the pins. The injector changes set at its first
+segment boundary at least 12 cycles after the SWAP write is performed, and
+the correlators at theirs, ``LOOP_DELAY`` cycles later. While SWAP is
+pending, sequence reads and writes and a second write of ``SWAP`` = 1 wait
+without an acknowledge. If ``ENABLE`` is 0 before or after the write of
+SWAP, or is cleared while SWAP is pending, the swap completes at once for
+both readers and clears the loaded bits, so no access can wait for a
+boundary that never comes.
 
 Writing ``SWAP`` = 1 also sets ``HOLD``. While HOLD is set the averages go on
 but no solve, result pass or correction word runs, and the delay estimates
-stay as they are. Software loads the tables for the new set and then clears
-HOLD. Software sets HOLD itself before it rewrites the tables at any other
+stay as they are. Software loads the tables for the new set and then, no
+earlier than one segment after ``STATUS.PENDING`` reads 0, clears HOLD. Software sets HOLD itself before it rewrites the tables at any other
 time.
 
 Register port and resets
