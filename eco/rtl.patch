@@ -1,6 +1,6 @@
 diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
---- base/rtl/avg_unit.v	2026-12-24 23:04:10.702893278 +0000
-+++ new/rtl/avg_unit.v	2026-12-24 23:04:10.812744993 +0000
+--- base/rtl/avg_unit.v	2026-12-26 13:14:00.557821244 +0000
++++ new/rtl/avg_unit.v	2026-12-26 13:14:00.563298298 +0000
 @@ -3,21 +3,26 @@
  module avg_unit #(
      parameter LAGS = 3
@@ -425,8 +425,8 @@ diff -ruN base/rtl/avg_unit.v new/rtl/avg_unit.v
      end
  
 diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
---- base/rtl/cpcal.v	2026-12-24 23:04:10.703064399 +0000
-+++ new/rtl/cpcal.v	2026-12-24 23:04:10.708620109 +0000
+--- base/rtl/cpcal.v	2026-12-26 13:14:00.558255358 +0000
++++ new/rtl/cpcal.v	2026-12-26 13:14:00.562070615 +0000
 @@ -79,6 +79,8 @@
      wire         inj_set;
      wire         cor_set;
@@ -436,7 +436,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
  
      // Beam bus
      beam_pipe u_beam (
-@@ -234,6 +236,7 @@
+@@ -239,6 +241,7 @@
      wire       rs_wait;
      wire [1:0] phase;
      wire       clear_loaded;
@@ -444,15 +444,15 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
      wire       dropped_event;
      wire       grant_avg;
      wire       grant_tab;
-@@ -258,6 +261,7 @@
+@@ -267,6 +270,7 @@
          .rs_wait       (rs_wait),
          .phase         (phase),
          .clear_loaded  (clear_loaded),
 +        .clear_first   (clear_first),
          .dropped_event (dropped_event),
+         .leak_stop     (leak_stop),
          .grant_avg     (grant_avg),
-         .grant_tab     (grant_tab),
-@@ -265,11 +269,13 @@
+@@ -275,11 +279,13 @@
      );
  
      // Average unit
@@ -471,7 +471,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
  
      avg_unit #(
          .LAGS (LAGS)
-@@ -280,7 +286,12 @@
+@@ -290,7 +296,12 @@
          .avg_start     (avg_start),
          .avg_done      (avg_done),
          .clear_loaded  (clear_loaded),
@@ -484,7 +484,7 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .dump_i        (dump_i),
          .dump_q        (dump_q),
          .dump_shift    (dump_shift),
-@@ -498,12 +509,16 @@
+@@ -512,12 +523,16 @@
          .a_ref          (a_ref),
          .a_min          (a_min),
          .swap_req       (swap_req),
@@ -502,17 +502,17 @@ diff -ruN base/rtl/cpcal.v new/rtl/cpcal.v
          .seq_we         (seq_we),
          .seq_addr       (seq_addr),
 diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
---- base/rtl/engine_ctrl.v	2026-12-24 23:04:10.703105757 +0000
-+++ new/rtl/engine_ctrl.v	2026-12-24 23:04:10.710118329 +0000
-@@ -24,6 +24,7 @@
+--- base/rtl/engine_ctrl.v	2026-12-26 13:14:00.558349896 +0000
++++ new/rtl/engine_ctrl.v	2026-12-26 13:14:00.563355114 +0000
+@@ -28,6 +28,7 @@
  
      output reg  [1:0] phase,
      output reg        clear_loaded,
 +    output reg        clear_first,
      output reg        dropped_event,
  
-     output wire       grant_avg,
-@@ -75,17 +76,21 @@
+     output wire       leak_stop,
+@@ -81,17 +82,21 @@
  
      // Issue start pulses and dump outcomes
      // A straddling dump clears the loaded bits even while the engine is busy,
@@ -536,8 +536,8 @@ diff -ruN base/rtl/engine_ctrl.v new/rtl/engine_ctrl.v
          end
      end
 diff -ruN base/rtl/reg_bank.v new/rtl/reg_bank.v
---- base/rtl/reg_bank.v	2026-12-24 23:04:10.703155690 +0000
-+++ new/rtl/reg_bank.v	2026-12-24 23:04:10.813046979 +0000
+--- base/rtl/reg_bank.v	2026-12-26 13:14:00.558485800 +0000
++++ new/rtl/reg_bank.v	2026-12-26 13:14:00.563399849 +0000
 @@ -23,6 +23,8 @@
      output reg  [15:0] a_ref,
      output reg  [15:0] a_min,

@@ -105,6 +105,8 @@ module cover_result_unit (
         .loop_shift_cfg (`DATA(loop_shift_cfg)),
         .lk_valid       (lk_valid),
         .lk_ready       (out_b[0]),
+        // Mark chain 15 as the last, as in every pass that no table write ends
+        .lk_last        (lk_chain == 4'd15),
         .lk_chain       (lk_chain),
         .lk_x_i         (`DATA(lk_x_i)),
         .lk_x_q         (`DATA(lk_x_q)),

@@ -27,11 +27,15 @@ module gating_reg_port (
     end
 
     // Start in reset, and change inputs only as the clock rises, as flops do
+    // Keep the core out of reset once started: release 1.0 cleared the
+    // acknowledge on a core reset at once, the current port at the next edge.
     always @(*) begin
         if (!started)
             assume (!rst_n);
         if (started && !clk)
             assume (inputs == inputs_last);
+        if (started)
+            assume (rst_core_n);
     end
 
     wire        ack_a;

@@ -59,6 +59,8 @@ module result_reads (
         .loop_shift_cfg (loop_shift_cfg),
         .lk_valid       (lk_valid),
         .lk_ready       (),
+        // Mark chain 15 as the last, as in every pass that no table write ends
+        .lk_last        (lk_chain == 4'd15),
         .lk_chain       (lk_chain),
         .lk_x_i         (lk_x_i),
         .lk_x_q         (lk_x_q),

@@ -15,16 +15,17 @@ module solver_idle #(
     input  wire [255:0] delta_all,
     input  wire         div_done,
     input  wire [15:0]  div_q,
-    input  wire         lk_ready
+    input  wire         lk_ready,
+    input  wire         leak_stop
 );
 
     // Run the core clock from the proof's own steps
     reg clk = 1'b0;
     reg started = 1'b0;
 
-    wire [437:0] inputs = {rst_n, solve_start, sweeps_cfg, avg_rdata, tab0_rdata, tab1_rdata, tab2_rdata,
-                           delta_all, div_done, div_q, lk_ready};
-    reg  [437:0] inputs_last;
+    wire [438:0] inputs = {rst_n, solve_start, sweeps_cfg, avg_rdata, tab0_rdata, tab1_rdata, tab2_rdata,
+                           delta_all, div_done, div_q, lk_ready, leak_stop};
+    reg  [438:0] inputs_last;
 
     always @(posedge step) begin
         clk <= !clk;
@@ -55,7 +56,8 @@ module solver_idle #(
         .delta_all   (delta_all),
         .div_done    (div_done),
         .div_q       (div_q),
-        .lk_ready    (lk_ready)
+        .lk_ready    (lk_ready),
+        .leak_stop   (leak_stop)
     );
 
 `ifndef WRONG_INVARIANT

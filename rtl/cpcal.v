@@ -230,6 +230,11 @@ module cpcal #(
     wire       solve_done;
     wire       result_done;
     wire       sv_avg_busy;
+    wire       sv_tab_free;
+    wire       sv_tab_done;
+    wire       leak_stop;
+    wire       rt_en;
+    wire       rt_we;
     wire       rs_busy;
     wire       rs_wait;
     wire [1:0] phase;
@@ -254,11 +259,16 @@ module cpcal #(
         .solve_done    (solve_done),
         .result_done   (result_done),
         .sv_avg_busy   (sv_avg_busy),
+        .sv_tab_free   (sv_tab_free),
+        .sv_tab_done   (sv_tab_done),
+        .tab_req       (rt_en),
+        .tab_req_we    (rt_we),
         .rs_busy       (rs_busy),
         .rs_wait       (rs_wait),
         .phase         (phase),
         .clear_loaded  (clear_loaded),
         .dropped_event (dropped_event),
+        .leak_stop     (leak_stop),
         .grant_avg     (grant_avg),
         .grant_tab     (grant_tab),
         .grant_res     (grant_res)
@@ -309,6 +319,7 @@ module cpcal #(
     wire [15:0]  div_q;
     wire         lk_valid;
     wire         lk_ready;
+    wire         lk_last;
     wire [3:0]   lk_chain;
     wire [17:0]  lk_x_i;
     wire [17:0]  lk_x_q;
@@ -332,6 +343,9 @@ module cpcal #(
         .sv_wdata    (sv_wdata),
         .avg_rdata   (avg_rdata),
         .sv_avg_busy (sv_avg_busy),
+        .sv_tab_free (sv_tab_free),
+        .sv_tab_done (sv_tab_done),
+        .leak_stop   (leak_stop),
         .tab_en      (tab_en),
         .tab_addr    (tab_addr),
         .tab0_rdata  (tab0_rdata),
@@ -345,6 +359,7 @@ module cpcal #(
         .div_q       (div_q),
         .lk_valid    (lk_valid),
         .lk_ready    (lk_ready),
+        .lk_last     (lk_last),
         .lk_chain    (lk_chain),
         .lk_x_i      (lk_x_i),
         .lk_x_q      (lk_x_q),
@@ -377,6 +392,7 @@ module cpcal #(
         .loop_shift_cfg (loop_shift_cfg),
         .lk_valid       (lk_valid),
         .lk_ready       (lk_ready),
+        .lk_last        (lk_last),
         .lk_chain       (lk_chain),
         .lk_x_i         (lk_x_i),
         .lk_x_q         (lk_x_q),
@@ -464,8 +480,6 @@ module cpcal #(
         .ack_sync       (port_ack)
     );
 
-    wire        rt_en;
-    wire        rt_we;
     wire [1:0]  rt_sel;
     wire [7:0]  rt_addr;
     wire [31:0] rt_wdata;

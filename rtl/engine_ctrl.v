@@ -19,12 +19,18 @@ module engine_ctrl (
     input  wire       result_done,
 
     input  wire       sv_avg_busy,
+    input  wire       sv_tab_free,
+    input  wire       sv_tab_done,
+    input  wire       tab_req,
+    input  wire       tab_req_we,
     input  wire       rs_busy,
     input  wire       rs_wait,
 
     output reg  [1:0] phase,
     output reg        clear_loaded,
     output reg        dropped_event,
+
+    output wire       leak_stop,
 
     output wire       grant_avg,
     output wire       grant_tab,
@@ -92,7 +98,12 @@ module engine_ctrl (
 
     // Grant the memories to the register port
     assign grant_avg = idle | ((phase == PHASE_RESULT) & !sv_avg_busy & rs_wait);
-    assign grant_tab = idle | (phase == PHASE_AVERAGE);
+    assign grant_tab = idle | (phase == PHASE_AVERAGE) | ((phase == PHASE_RESULT) & (tab_req_we ? sv_tab_done : sv_tab_free));
+
+    // End the leakage pass for a table write while the queue refuses words
+    // Its remaining chains would otherwise be read with the new word, and the
+    // write would wait for as long as corr_ready stays low.
+    assign leak_stop = tab_req & tab_req_we & rs_wait;
     assign grant_res = (phase != PHASE_RESULT) | (!rs_busy & rs_wait);
 
 endmodule

@@ -69,14 +69,15 @@ module reg_port (
     end
 
     // Acknowledge the host
-    // A core reset clears an acknowledge in its first cycle, before a host on
-    // clk_reg can have sampled it. The request is already released then, so
-    // the port repeats the access once the core is back. From the second
-    // cycle on, a flop that only rst_reg_n clears holds the acknowledge up.
-    wire ack_rst_n = rst_n & rst_core_n;
-
-    always @(posedge clk or negedge ack_rst_n) begin
-        if (!ack_rst_n) begin
+    // Both flops change at clk_reg edges alone, so that a core reset never
+    // moves reg_ack between edges. An acknowledge that a core reset meets is
+    // held up by the second flop until the host releases the request. At an
+    // edge that finds the core in reset the port does not acknowledge, and
+    // it repeats the access once the core is back.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_fresh <= 1'b0;
+        end else if (!rst_core_n) begin
             ack_fresh <= 1'b0;
         end else if (finish) begin
             ack_fresh <= 1'b1;

@@ -11,6 +11,7 @@ module result_unit (
 
     input  wire         lk_valid,
     output wire         lk_ready,
+    input  wire         lk_last,
     input  wire [3:0]   lk_chain,
     input  wire [17:0]  lk_x_i,
     input  wire [17:0]  lk_x_q,
@@ -112,6 +113,7 @@ module result_unit (
 
     // Hold the early and late terms for their vectorings
     reg [3:0]  chain;
+    reg        last;
     reg [17:0] e_i;
     reg [17:0] e_q;
     reg [17:0] l_i;
@@ -120,6 +122,7 @@ module result_unit (
     always @(posedge gclk) begin
         if (handoff) begin
             chain <= lk_chain;
+            last  <= lk_last;
             e_i   <= lk_e_i;
             e_q   <= lk_e_q;
             l_i   <= lk_l_i;
@@ -231,6 +234,7 @@ module result_unit (
     reg         valid_before;
     reg         neutral;
     reg  [3:0]  chain_late;
+    reg         last_late;
     reg  [15:0] delta_old;
 
     always @(posedge gclk) begin
@@ -238,6 +242,7 @@ module result_unit (
             chain_weak   <= x_below_min | (ab_sum < {4'd0, a_min});
             valid_before <= gain_valid[chain];
             chain_late   <= chain;
+            last_late    <= last;
             delta_old    <= delta_all[{chain, 4'd0} +: 16];
         end
         if (token[T_DECIDE])
@@ -297,8 +302,12 @@ module result_unit (
     reg [255:0] pending;
     integer     k;
 
-    always @(posedge gclk) begin
-        if (token[T_TAPS]) begin
+    // A pass that a table write ends early commits the chains it did not
+    // reach unchanged, so these words start from the reset value too.
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 256'd0;
+        end else if (token[T_TAPS]) begin
             for (k = 0; k < 16; k = k + 1) begin
                 if (chain_late == k[3:0])
                     pending[16*k +: 16] <= delta_new;
@@ -306,7 +315,8 @@ module result_unit (
         end
     end
 
-    wire last_word = q_valid & (q_chain == 4'd15) & (q_word == 2'd3);
+    reg  q_last;
+    wire last_word = q_valid & q_last & (q_word == 2'd3);
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n)
@@ -376,6 +386,7 @@ module result_unit (
     wire       load_next  = q_valid & (q_word != 2'd3);
     wire [1:0] word_next  = load_first ? 2'd0 : q_word + 2'd1;
     wire [3:0] chain_next = load_first ? chain_late : q_chain;
+    wire       last_next  = load_first ? last_late : q_last;
 
     reg [63:0] word_data;
 
@@ -402,6 +413,7 @@ module result_unit (
         if (load_first || load_next) begin
             q_word  <= word_next;
             q_chain <= chain_next;
+            q_last  <= last_next;
             q_data  <= word_data[31:0];
         end
     end

@@ -15,6 +15,9 @@ module solver #(
     output reg  [63:0]  sv_wdata,
     input  wire [63:0]  avg_rdata,
     output wire         sv_avg_busy,
+    output wire         sv_tab_free,
+    output wire         sv_tab_done,
+    input  wire         leak_stop,
     output reg          tab_en,
     output reg  [7:0]   tab_addr,
     input  wire [31:0]  tab0_rdata,
@@ -28,6 +31,7 @@ module solver #(
     input  wire [15:0]  div_q,
     output reg          lk_valid,
     input  wire         lk_ready,
+    output wire         lk_last,
     output reg  [3:0]   lk_chain,
     output reg  [17:0]  lk_x_i,
     output reg  [17:0]  lk_x_q,
@@ -247,6 +251,7 @@ module solver #(
     wire [3:0] leak_n    = pos[4:1] - 4'd1;
     wire [3:0] leak_j    = chain + 4'd1 + leak_n;
     wire       can_start = ~pending[1];
+    wire       leak_parked = (state == ST_LEAK) & (pos == 6'd0) & ~can_start;
     wire [5:0] chain_w   = {2'd0, chain};
     wire [5:0] yp_word;
     wire [5:0] ys_word;
@@ -427,7 +432,9 @@ module solver #(
                     end
                 end
                 ST_LEAK: begin
-                    if (pos == 6'd31) begin
+                    if (leak_parked & leak_stop) begin
+                        state <= ST_DRAIN;
+                    end else if (pos == 6'd31) begin
                         pos   <= 6'd0;
                         chain <= chain + 4'd1;
                         if (chain == 4'd15) begin
@@ -438,7 +445,7 @@ module solver #(
                     end
                 end
                 ST_DRAIN: begin
-                    if (lk_valid & lk_ready & (lk_chain == 4'd15)) begin
+                    if (lk_valid & lk_ready & (pending == 2'd1)) begin
                         running <= 1'b0;
                         state   <= ST_IDLE;
                     end
@@ -846,8 +853,18 @@ module solver #(
     wire unused_bits = ^{px_i[13:0], px_q[13:0], sum_i[15:0], sum_q[15:0], pair_i[14:0], pair_q[14:0]};
 
     // Busy while any access of the solver may still reach the macro
-    assign sv_avg_busy = (running & (state != ST_DRAIN) & ~((state == ST_LEAK) & (pos == 6'd0) & ~can_start))
+    assign sv_avg_busy = (running & (state != ST_DRAIN) & ~leak_parked)
                        | (|read_p) | (|write_p) | xe_p[1] | xe_p[2] | sv_en;
+
+    // Leave the tables to the register port
+    // A parked leakage pass issues its next table read at least four cycles
+    // after a chain slot frees. A write waits for the drain, so that every
+    // chain of a pass is computed from one set of tables.
+    assign sv_tab_free = ~running | (state == ST_DRAIN) | (leak_parked & ~tab_en);
+    assign sv_tab_done = ~running | (state == ST_DRAIN);
+
+    // Mark the last chain of the pass
+    assign lk_last = (state == ST_DRAIN) & (pending == 2'd1);
 
     // Stage 10: early and late results of a leakage chain
     wire signed [17:0] fin_e_i = sat18(acc_e_i[39:14]);
