@@ -41,11 +41,11 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload +seed=1",
-                 "+test=reset_core +seed=2",
+                 "+test=reset_core +seed=2 +then=reset_ack",
                  "+test=reset_reg +seed=3",
                  "+test=resets_both +seed=4",
                  "+test=swap +seed=5",
-                 "+test=stall +seed=6",
+                 "+test=stall +seed=6 +then=stall_tables",
                  "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7",
                  "+test=cases +cases=dr1,fade,extreme_min +seed=8",
                  "+test=cases +cases=dr2,extreme_max,strong_early,strong_late +seed=9",

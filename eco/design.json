@@ -66,11 +66,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +drop=outlier",
-      "+test=reset_core +seed=2 +drop=reset_core",
+      "+test=reset_core +seed=2 +drop=reset_core +then=reset_ack",
       "+test=reset_reg +seed=3 +drop=reset_reg,reset_reg:loading",
       "+test=resets_both +seed=4 +drop=resets_both",
       "+test=swap +seed=5 +drop=loading",
-      "+test=stall +seed=6 +drop=wrap",
+      "+test=stall +seed=6 +drop=wrap +then=stall_tables",
       "+test=cases +cases=zero,zero_nomin,muted,overflow +seed=7 +drop=step",
       "+test=cases +cases=dr1,fade,extreme_min +seed=8 +drop=loop_delay",
       "+test=cases +cases=dr2,extreme_max,strong_early,strong_late +seed=9 +drop=thresholds",

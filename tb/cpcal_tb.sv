@@ -73,6 +73,7 @@ module cpcal_tb;
 
   // Run settings
   string       test_name;
+  string       then_name;
   string       case_base;
   string       case_list;
   int unsigned seed;
@@ -216,14 +217,26 @@ module cpcal_tb;
     case (test_name)
       "workload":    test_workload();
       "reset_core":  test_reset_core();
+      "reset_ack":   test_reset_ack();
       "reset_reg":   test_reset_reg();
       "resets_both": test_resets_both();
       "swap":        test_swap();
       "stall":       test_stall();
+      "stall_tables": test_stall_tables();
       "traffic":     test_traffic();
       "cases":       test_cases();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // run the test named by +then= after the first and its parts
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("cpcal bench: then test %s", then_name);
+      case (then_name)
+        "stall_tables": test_stall_tables();
+        "reset_ack":    test_reset_ack();
+        default:        fail($sformatf("unknown test %s after the first", then_name));
+      endcase
+    end
 
     finish_run();
   end

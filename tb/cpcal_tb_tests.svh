@@ -1444,3 +1444,274 @@
     check_status(0, 0);
     host_jitter = 1'b0;
   endtask
+
+  // stall_tables: table reads and a repeated table write while the result
+  // pass waits on a full queue. The write ends the pass at the chain it has
+  // reached, so ENABLE is cleared before the queue drains and no later pass
+  // runs against the case's words.
+  task automatic test_stall_tables();
+    logic [31:0] data;
+    int unsigned bound;
+    int unsigned stall_cyc;
+    int unsigned release_cyc;
+    int unsigned deadline;
+    int          pass;
+    int          index;
+    int          sent;
+    int          mismatches;
+    int          dropped;
+    bit          released;
+    string       when;
+
+    power_on(1'b0);
+    read_version();
+    load_case(case_base);
+    start_case(1'b1);
+    wait_passes(1);
+    bound = int'((SEGMENT + loop_delay + 100) * period_ns / 20.0) + 8;
+    host_timeout = 4 * bound;
+
+    // stall the pass at its first word for three segments
+    wait_word(1);
+    pass = pass_count;
+    released = 1'b0;
+    release_cyc = 0;
+    fork
+      begin
+        ready_mode = 1;
+        stall_cyc = cyc;
+        note($sformatf("corr_ready low at word %0d of pass %0d, %0d cycles after its dump", word_pos, pass,
+                       cyc - last_dump_cyc));
+        repeat (3 * SEGMENT) @(negedge clk_core);
+        ready_mode = 0;
+        released = 1'b1;
+        release_cyc = cyc;
+        note("corr_ready high again");
+      end
+      begin
+        repeat (200) @(negedge clk_core);
+
+        // read a table word
+        index = rand_range(0, 767);
+        reg_read(12'(256 + index), data);
+        when = released ? string'("after the stall") : string'("during the stall");
+        note($sformatf("table read of 0x%03h acknowledged %s, %0d clk_reg cycles after its request", 256 + index, when,
+                       host_last_latency));
+        if (host_last_latency > bound)
+          fail($sformatf("table read of 0x%03h during the stall took %0d clk_reg cycles, limit %0d", 256 + index,
+                         host_last_latency, bound));
+        if (data !== table_mem[index])
+          fail($sformatf("table read of 0x%03h during the stall gave 0x%08h, expected 0x%08h", 256 + index, data,
+                         table_mem[index]));
+
+        // write another word with its own value
+        index = rand_range(0, 767);
+        reg_write(12'(256 + index), table_mem[index]);
+        when = released ? string'("after the stall") : string'("during the stall");
+        note($sformatf("table write of 0x%03h acknowledged %s, %0d clk_reg cycles after its request, at word %0d",
+                       256 + index, when, host_last_latency, word_pos));
+        if (host_last_latency > bound)
+          fail($sformatf("table write of 0x%03h during the stall took %0d clk_reg cycles, limit %0d", 256 + index,
+                         host_last_latency, bound));
+        reg_read(12'(256 + index), data);
+        if (host_last_latency > bound)
+          fail($sformatf("table read of 0x%03h after the write took %0d clk_reg cycles, limit %0d", 256 + index,
+                         host_last_latency, bound));
+        if (data !== table_mem[index])
+          fail($sformatf("table word 0x%03h reads 0x%08h after the repeated write, expected 0x%08h", 256 + index,
+                         data, table_mem[index]));
+
+        // read STATUS and CTRL
+        reg_read(ADDR_STATUS, data);
+        if (!released && data[5:4] != 2'd3)
+          fail($sformatf("STATUS.PHASE is %0d while the pass waits on the queue, expected 3", data[5:4]));
+        if ((data & 32'hFF00_00CF) !== (status_model() & 32'hFF00_00CF))
+          fail($sformatf("STATUS reads 0x%08h during the stall, expected 0x%08h (mask 0xFF0000CF)", data,
+                         status_model()));
+        reg_expect(ADDR_CTRL, ctrl_read_model(), 32'hFFFF_FFFF, "CTRL during the stall");
+
+        // clear ENABLE before the queue drains
+        if (released)
+          note("corr_ready returned before ENABLE could be cleared");
+        stop_engine();
+        note($sformatf("ENABLE cleared %0d cycles into the stall", cyc - stall_cyc));
+      end
+    join
+    host_timeout = bound;
+
+    // wait for the pass to end
+    deadline = release_cyc + SEGMENT;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      if (cyc > deadline) begin
+        fail($sformatf("STATUS.PHASE is still %0d %0d cycles after corr_ready returned", data[5:4],
+                       cyc - release_cyc));
+        break;
+      end
+    end while (data[5:4] != 2'd0);
+    sent = word_pos;
+    note($sformatf("STATUS.PHASE read 0 %0d cycles after corr_ready returned", cyc - release_cyc));
+    repeat (SEGMENT) @(negedge clk_core);
+    if (word_pos != sent)
+      fail($sformatf("%0d correction words came after STATUS.PHASE returned to 0", word_pos - sent));
+
+    // count the chains that the pass sent
+    if (pass_count != pass) begin
+      fail($sformatf("pass %0d sent all 16 chains, although a table write came while it waited", pass));
+    end else begin
+      note($sformatf("pass %0d sent %0d words, chains 0 to %0d", pass, word_pos, word_pos / 4 - 1));
+      if (word_pos == 0 || word_pos % 4 != 0)
+        fail($sformatf("pass %0d stopped after %0d words, not at the end of a chain", pass, word_pos));
+    end
+
+    // read the results memory, which keeps the last pass's words beyond the sent chains
+    if (pass_count == pass && pass < case_passes) begin
+      mismatches = 0;
+      for (int i = 0; i < 64; i++) begin
+        reg_read(12'(12'h480 + 2 * i), data);
+        if (data !== words_mem[(i < word_pos ? pass : pass - 1) * 64 + i]) begin
+          fail($sformatf("results word %0d reads 0x%08h after the shortened pass, expected 0x%08h of pass %0d", i,
+                         data, words_mem[(i < word_pos ? pass : pass - 1) * 64 + i], i < word_pos ? pass : pass - 1));
+          mismatches++;
+        end
+      end
+      note($sformatf("results memory read after the shortened pass, %0d mismatches", mismatches));
+    end
+
+    // check STATUS, with the dump of the shortened pass taken and the stall's others dropped
+    dropped = dumps - (pass_count - pass_base) - (word_pos != 0 ? 1 : 0);
+    note($sformatf("%0d dumps, %0d passes, %0d dropped", dumps, pass_count - pass_base, dropped));
+    check_status(dropped, 0);
+  endtask
+
+  // One access whose request stays high through a core reset that falls
+  // 6.4 ns after the clk_reg edge at which reg_ack rose. reg_ack is sampled
+  // 0.1 ns either side of each edge, since it may change only at an edge.
+  task automatic hold_through_core_reset(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                                         output logic [31:0] rdata);
+    localparam int RESET_EDGES = 8;
+    localparam int HELD_EDGES  = 20;
+    realtime     ack_time;
+    int unsigned count;
+    bit          fell;
+    string       what;
+    what = $sformatf("%s of 0x%03h", we ? string'("write") : string'("read"), addr);
+
+    // raise the request
+    @(negedge clk_reg);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = we ? wdata : rand32();
+    reg_req = 1'b1;
+    model_on_request(we, addr, wdata);
+
+    // find edge E, at which reg_ack rises
+    count = 0;
+    do begin
+      @(posedge clk_reg);
+      #0.1;
+      count++;
+      if (count > host_timeout) begin
+        fail($sformatf("no acknowledge within %0d clk_reg cycles for the %s", host_timeout, what));
+        finish_run();
+      end
+    end while (!reg_ack);
+    ack_time = last_ack_rise;
+    rdata = reg_rdata;
+    host_last_latency = count;
+    host_ack_cyc = cyc;
+    model_on_ack(we, addr, wdata);
+
+    // assert the core reset 6.4 ns after edge E
+    #6.3;
+    rst_core_n = 1'b0;
+    last_core_reset = $realtime;
+    model_core_reset();
+    note($sformatf("core reset asserted %0.1f ns after reg_ack rose for the %s", $realtime - ack_time, what));
+    #0.1;
+    fell = reg_ack !== 1'b1;
+    if (fell)
+      fail($sformatf("reg_ack fell with rst_core_n, 6.4 ns after the clk_reg edge at which it rose for the %s", what));
+
+    // sample reg_ack around edges E+1 to E+HELD_EDGES with the request held
+    #13.4;
+    for (int e = 1; e <= HELD_EDGES; e++) begin
+      if (!fell && reg_ack !== 1'b1) begin
+        fell = 1'b1;
+        fail($sformatf("reg_ack is low 0.1 ns before edge E+%0d with the request of the %s held", e, what));
+      end
+      #0.2;
+      if (!fell && reg_ack !== 1'b1) begin
+        fell = 1'b1;
+        fail($sformatf("reg_ack fell at edge E+%0d with the request of the %s held", e, what));
+      end
+
+      // release the core reset after eight clk_reg cycles
+      if (e == RESET_EDGES) begin
+        #6.3;
+        rst_core_n = 1'b1;
+        note("core reset released");
+        #0.1;
+        if (!fell && reg_ack !== 1'b1) begin
+          fell = 1'b1;
+          fail($sformatf("reg_ack fell with the release of rst_core_n, request of the %s held", what));
+        end
+        #13.4;
+      end else begin
+        #19.8;
+      end
+    end
+    if (!we && reg_rdata !== rdata)
+      fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h across the core reset", rdata, reg_rdata));
+    rdata = reg_rdata;
+
+    // drop the request, and reg_ack must fall at the first edge that samples it low
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_we = rand32() % 2 == 1;
+    reg_addr = 12'(rand32());
+    reg_wdata = rand32();
+    #9.9;
+    if (!fell && reg_ack !== 1'b1)
+      fail($sformatf("reg_ack fell before the edge that samples the request of the %s low", what));
+    #0.2;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is still high after the first edge that samples the request of the %s low", what));
+
+    // allow no second acknowledge
+    repeat (HELD_EDGES) @(negedge clk_reg);
+    if (last_ack_rise != ack_time)
+      fail($sformatf("reg_ack rose again at %0.3f ns for the %s, after the core reset at %0.3f ns", last_ack_rise,
+                     what, last_core_reset));
+    else
+      note($sformatf("%s held through a core reset, acknowledged once", what));
+  endtask
+
+  // reset_ack: a core reset in the first clk_reg cycle of an acknowledge,
+  // for a VERSION read and an A_REF write
+  task automatic test_reset_ack();
+    logic [31:0] version;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    power_on(1'b0);
+    read_version();
+    reg_read(ADDR_VERSION, version);
+
+    // read VERSION through the core reset
+    hold_through_core_reset(1'b0, ADDR_VERSION, 32'h0, data);
+    if (data !== version)
+      fail($sformatf("VERSION read held through a core reset gave 0x%08h, expected 0x%08h", data, version));
+    reg_expect(ADDR_VERSION, version, 32'hFFFF_FFFF, "VERSION after the core reset");
+    check_fast("VERSION read after the core reset");
+
+    // write A_REF through the core reset, which must leave the reset value
+    value = {16'h0, 16'(rand_range(1, 65535))};
+    if (value == AREF_RESET)
+      value = 32'h0000_5A5A;
+    hold_through_core_reset(1'b1, ADDR_AREF, value, data);
+    reg_expect(ADDR_AREF, AREF_RESET, 32'hFFFF_FFFF, "A_REF after a write held through a core reset");
+    check_fast("A_REF read after the core reset");
+    reg_expect(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the core reset");
+    check_status(0, 0);
+  endtask

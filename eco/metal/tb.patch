@@ -10,7 +10,7 @@ diff -ruN a/tb/cpcal_tb.sv b/tb/cpcal_tb.sv
    localparam logic [31:0] AREF_RESET   = 32'h0000_1000;
    localparam logic [31:0] AMIN_RESET   = 32'h0000_0040;
  
-@@ -187,6 +189,7 @@
+@@ -188,6 +190,7 @@
    `include "cpcal_tb_core.svh"
    `include "cpcal_tb_tests.svh"
    `include "cpcal_tb_drop.svh"
@@ -18,14 +18,14 @@ diff -ruN a/tb/cpcal_tb.sv b/tb/cpcal_tb.sv
  
    // Watchdog on simulated time
    initial begin
-@@ -226,6 +229,7 @@
+@@ -229,6 +232,7 @@
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      run_drop_parts();
 +    run_eco_parts();
  
-     finish_run();
-   end
+     // run the test named by +then= after the first and its parts
+     if ($value$plusargs("then=%s", then_name)) begin
 diff -ruN a/tb/cpcal_tb_core.svh b/tb/cpcal_tb_core.svh
 --- a/tb/cpcal_tb_core.svh
 +++ b/tb/cpcal_tb_core.svh
