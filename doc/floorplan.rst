@@ -453,158 +453,12 @@ The drop's placement by unit, in the colours of the base's picture above. The
 gate's thresholds and counters sit in the register bank, in the middle of
 the die, and the average unit reaches from u_avg to it.
 
-Gate map of revision 3
-----------------------
+Revision 3
+----------
 
-Revision 3 is the drop's final layout of release 1.2 with spare cells
-rewired on Metal1 to Metal3. No cell is added, removed, moved or resized, so
-every layer below Metal1 is the drop's, and the frozen check holds every
-layer from Via3 up to the drop's as well. Four 2-input multiplexers hold
-``RELOAD`` when ``CTRL`` bit 31 is 0. Bit 0 of the read-data register gets an
-OR term that decodes address 0x804 afresh from the twelve held address bits,
-because synthesis leaves no net for that address. The OR term enters the B1
-input of the AND-OR gate that loads that bit (X = A1 A2 + B1), so the
-register's own wire stays as it is.
-
-``make eco`` picks every cell by query, nearest the pin that it drives or the
-drivers that feed it. The decode starts in groups 02 and 03 beside the held
-address registers at the south edge, and its later stages lead towards the read
-gate (groups 10, 11 and 19). The multiplexers sit in the groups nearest the
-``RELOAD`` flops whose output pins are free (19, 11, 18 and 20). A spare whose
-output pin lies under another net's Metal2 cannot be reached without moving
-that net, so the script leaves it out and picks again. Bit 31 reaches the
-four selects through the spare buffer of group 19, since the register that
-holds it would otherwise drive 339 fF, over the 300 fF limit. The change
-takes 19 cells in 7 groups.
-
-The first table maps every spare cell that revision 3 uses, as run 16 built
-it. The second lists what each of those groups has left for a later change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 20 26 30 16
-
-   * - group
-     - cell
-     - function
-     - input nets
-     - output net
-   * - 19
-     - spare_19_10 (mux2)
-     - RELOAD bit 0 hold
-     - A0 u_regs.reload_cfg[0], A1 u_port.req_wdata[24], S eco_reload_write
-     - eco_reload_hold_0 to RELOAD flop 0 D
-   * - 11
-     - spare_11_10 (mux2)
-     - RELOAD bit 1 hold
-     - A0 u_regs.reload_cfg[1], A1 u_port.req_wdata[25], S eco_reload_write
-     - eco_reload_hold_1 to RELOAD flop 1 D
-   * - 18
-     - spare_18_10 (mux2)
-     - RELOAD bit 2 hold
-     - A0 u_regs.reload_cfg[2], A1 u_port.req_wdata[26], S eco_reload_write
-     - eco_reload_hold_2 to RELOAD flop 2 D
-   * - 20
-     - spare_20_10 (mux2)
-     - RELOAD bit 3 hold (stored inverted)
-     - A0 _000405_ (flop Q), A1 _005262_ (inverted data), S eco_reload_write
-     - eco_reload_hold_3 to RELOAD flop 3 D
-   * - 19
-     - spare_19_22 (buf)
-     - CTRL bit 31 to the four selects
-     - u_port.req_wdata[31]
-     - eco_reload_write to the four S pins
-   * - 02
-     - spare_02_16 (nor2)
-     - address bits 3 and 4 clear
-     - u_port.req_addr[3], [4]
-     - eco_version_zero_0
-   * - 02
-     - spare_02_17 (nor2)
-     - address bits 7 and 9 clear
-     - u_port.req_addr[7], [9]
-     - eco_version_zero_1
-   * - 02
-     - spare_02_18 (nor2)
-     - address bits 1 and 8 clear
-     - u_port.req_addr[1], [8]
-     - eco_version_zero_2
-   * - 02
-     - spare_02_19 (nor2)
-     - address bits 10 and 0 clear
-     - u_port.req_addr[10], [0]
-     - eco_version_zero_3
-   * - 03
-     - spare_03_16 (nor2)
-     - address bits 5 and 6 clear
-     - u_port.req_addr[5], [6]
-     - eco_version_zero_4
-   * - 02
-     - spare_02_15 (nand2)
-     - first four bits clear, low
-     - eco_version_zero_0, _1
-     - eco_version_high_low
-   * - 02
-     - spare_02_14 (nand2)
-     - next four bits clear, low
-     - eco_version_zero_2, _3
-     - eco_version_mid_low
-   * - 03
-     - spare_03_12 (nand2)
-     - bits 5 and 6 clear and bit 11 set, low
-     - eco_version_zero_4, u_port.req_addr[11]
-     - eco_version_top_low
-   * - 02
-     - spare_02_21 (inv)
-     - bit 2 set, low
-     - u_port.req_addr[2]
-     - eco_version_bit2_low
-   * - 10
-     - spare_10_19 (nor2)
-     - eight bits clear
-     - eco_version_high_low, eco_version_mid_low
-     - eco_version_left
-   * - 11
-     - spare_11_16 (nor2)
-     - bits 2, 5, 6 and 11 right
-     - eco_version_top_low, eco_version_bit2_low
-     - eco_version_right
-   * - 11
-     - spare_11_12 (nand2)
-     - address is not 0x804
-     - eco_version_left, eco_version_right
-     - eco_version_miss
-   * - 19
-     - spare_19_21 (inv)
-     - read gate's B1 term, inverted
-     - _035798_
-     - eco_version_or_low
-   * - 19
-     - spare_19_15 (nand2)
-     - B1 term OR address 0x804
-     - eco_version_or_low, eco_version_miss
-     - eco_version_or to _099505_ B1
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - group
-     - cells left
-   * - 02
-     - flop, 8 xor2, 2 mux2, 2 nand2, inv spare_02_20 (its output pin lies under another net's Metal2), buf
-   * - 03
-     - flop, 8 xor2, 2 mux2, 3 nand2, 3 nor2, 2 inv, buf
-   * - 10
-     - flop, 8 xor2, 2 mux2, 4 nand2, 3 nor2, 2 inv, buf
-   * - 11
-     - flop, 8 xor2, mux2 spare_11_11 (output pin under another net's Metal2), 3 nand2, 3 nor2, 2 inv, buf
-   * - 18
-     - flop, 8 xor2, mux2 spare_18_11 (output pin under another net's Metal2), 4 nand2, 4 nor2, 2 inv, buf
-   * - 19
-     - flop, 8 xor2, mux2 spare_19_11 (output pin under another net's Metal2), 3 nand2, 4 nor2, 1 inv
-   * - 20
-     - flop, 8 xor2, 1 mux2, 4 nand2, 4 nor2, 2 inv, buf
+Revision 3 is laid out from synthesis in the base's floorplan, as the drop
+is, with the drop's regions, spare groups and power grid. It uses no spare
+cell.
 
 160 MHz speed grade
 -------------------

@@ -175,10 +175,10 @@ Revisions
 ---------
 
 There are three revisions: the base, the final drop and revision 3, which is
-the final drop changed on the metal layers alone. They have the same outline,
-the same pins (``make views`` compares the base's and the drop's LEFs pin by
-pin) and the same power grid and supply feed points, so you can swap one set
-of views for another without changing the chip. Software tells them apart by
+the final drop with ``CTRL`` bit 31 as ``RELOAD_WRITE``. They have the same
+outline, the same pins (``make views`` compares every level's LEF with the
+base's pin by pin) and the same power grid and supply feed points, so you can
+swap one set of views for another without changing the chip. Software tells them apart by
 the revision number in ``VERSION`` bits 7:0 (1 for the base, 2 for the final
 drop, 3 for revision 3).
 

@@ -702,11 +702,10 @@ rst_reg_n      nothing of the gate changes. A threshold or ``CTRL`` write that t
 Revision 3
 ----------
 
-Revision 3 is the final drop changed on the metal layers alone (release 1.3),
-and ``VERSION`` reads revision 3 in it. It is built from the drop's final
-layout by rewiring spare cells, as :doc:`floorplan` describes under Gate map
-of revision 3. Everything that this document gives for the drop holds for
-revision 3 unless it names revision 3.
+Revision 3 is the final drop with one change to ``CTRL`` (release 1.3), and
+``VERSION`` reads revision 3 in it. It is laid out from synthesis in the
+base's floorplan, as the drop is. Everything that this document gives for the
+drop holds for revision 3 unless it names revision 3.
 
 ``CTRL`` bit 31 is ``RELOAD_WRITE``. A ``CTRL`` write loads ``RELOAD`` from
 bits 27:24 only when bit 31 is 1, and leaves ``RELOAD`` as it is when bit 31

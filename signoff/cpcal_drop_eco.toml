@@ -1,4 +1,4 @@
-# Coupler-path calibration estimator, revision 3: the final drop changed on metal alone
+# Coupler-path calibration estimator, revision 3: the final drop with CTRL bit 31 as RELOAD_WRITE and VERSION 3
 
 include = ["signoff/cpcal_drop_eco_base.toml"]
 

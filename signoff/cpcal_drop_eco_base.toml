@@ -3,8 +3,8 @@
 include = ["signoff/cpcal.limits.toml", "signoff/cpcal_feeds.toml", "signoff/cpcal_setup.toml"]
 design = "eco/metal/design.json"
 
-# The sources are the drop's with eco/metal/'s patches, and the layout is the
-# drop's final layout with spare cells rewired, both built by make
+# The sources are the drop's with eco/metal/'s patches, laid out from
+# synthesis in the base's floorplan, both built by make
 [vars]
 netlist = "build/drop_eco/synth"
 layout = "build/drop_eco/final"
@@ -14,13 +14,11 @@ synth = "$netlist/cpcal.v"
 def = "$layout/cpcal.def"
 gds = "$layout/cpcal.gds"
 
-# A metal-only change: every cell stays in place, and only Metal1 to Metal3
-# and their vias may change
+# Revision 3 is laid out in the base's outline, with the base's ports and pins
 [frozen]
-start = "build/drop/final/cpcal.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 3 is built from the drop's final layout by rewiring spare cells on Metal1 to Metal3"
+start = "build/final/cpcal.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 3 is delivered in the base's outline with every pin in place"
 
 # Mutants of revision 3's two changed statements in the bench's copy of
 # reg_bank.v: the RELOAD load under RELOAD_WRITE and the VERSION term
