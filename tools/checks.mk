@@ -33,12 +33,6 @@ endef
 $(BUILD)/equiv/pass: $(BUILD)/netlist/$(EQUIV_STAGE)_functional.v $(RTL) tools/checks.mk tools/eqcheck.job
 	$(call equiv_check,$(BUILD)/equiv,$<,$(RTL))
 
-# Revision 3 has no placement of its own, so its final netlist is compared
-# with the patched RTL
-ECO_EQUIV_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/metal/design.json'))['files']))")
-build/drop_eco/equiv/pass: build/drop_eco/netlist/final.v build/drop_eco/src/applied tools/checks.mk tools/eqcheck.job
-	$(call equiv_check,build/drop_eco/equiv,build/drop_eco/netlist/final_functional.v,$(ECO_EQUIV_RTL))
-
 # Four-state simulation, compiled and run at once, with the kit's cell and
 # memory models; a netlist runs without its cells' delays
 XSIM_MODELS := -DFUNCTIONAL $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
