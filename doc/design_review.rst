@@ -96,8 +96,10 @@ DR-40 belong to the 160 MHz speed grade.
        STATUS or CTRL for about 150 us.
      - serious
      - While the result pass waits on a full queue, the register port is
-       granted u_avg and u_result. An access waits at most one segment.
-     - bench runs stall and traffic
+       granted u_avg, u_result and the tables. A table write then ends the
+       leakage pass at the chain it has reached, so that no chain of the pass
+       is computed with the new word. An access waits at most one segment.
+     - bench runs stall, traffic and stall_tables
    * - DR-9
      - Zero amplitude, or zero early-plus-late, drives the gain and the delay
        to their limits.
@@ -183,9 +185,14 @@ DR-40 belong to the 160 MHz speed grade.
      - serious
      - One clk_reg flop, not cleared by the core reset, samples the
        synchroniser. reg_ack, the request release and the read capture all
-       come from that flop.
-     - bench run reset_core for the behaviour. The race itself has no
-       test, because a zero-delay simulation cannot show it.
+       come from that flop. The two acknowledge flops are cleared
+       asynchronously by rst_reg_n alone, so reg_ack changes only at clk_reg
+       edges. While the core reset is asserted the first is cleared at each
+       edge and the second holds an acknowledge already given until reg_req
+       falls.
+     - bench runs reset_core and reset_ack (a core reset 6.4 ns into the
+       first cycle of an acknowledge, reg_ack checked at once and at each
+       edge)
 
 Review of the final drop
 ------------------------
@@ -298,13 +305,16 @@ specification alone, against the requirements, and were fixed in
 Review of revision 3
 --------------------
 
-Revision 3 changes the drop's register bank with spare cells rewired on
-Metal1 to Metal3, as :doc:`spec` describes under Revision 3 and
-:doc:`floorplan` under Gate map of revision 3. Its findings concern the proof
-that the rewired layout matches the patched RTL, the spare cells and nets
-that the change can use, the wires that it may move, the layout that it
-starts from, and the cases that check the new function. The checks in the
-table are those of revision 3 (sign-off configuration ``cpcal_drop_eco``).
+Revision 3 changes the drop's register bank, as :doc:`spec` describes under
+Revision 3. This review was made for a change on Metal1 to Metal3 that
+rewired spare cells of the drop's layout, and its findings concern the proof
+that such a layout matches the patched RTL, the spare cells and nets that
+the change can use, the wires that it may move, the layout that it starts
+from, and the cases that check the new function. Revision 3 is now laid out
+from synthesis, so DR-31 to DR-33 apply only to that metal change, whose
+scripts run at commit ca8a0f9. DR-30 and DR-34 hold for the new layout. The
+checks in the table are those of revision 3 (sign-off configuration
+``cpcal_drop_eco``).
 The fix of DR-26 does not apply to revision 3, because software written for
 the base runs on it unchanged.
 

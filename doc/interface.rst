@@ -69,7 +69,9 @@ A word moves on a rising ``clk_core`` edge at which ``corr_valid`` and
 is low, ``corr_valid``, ``corr_chain``, ``corr_word`` and ``corr_data`` hold.
 ``corr_valid`` may rise whatever ``corr_ready`` is, and ``corr_ready`` may
 change in any cycle. Each result pass sends 64 words, chains 0 to 15 in
-order and words 0 to 3 of each, with the contents given in :doc:`spec`. Every
+order and words 0 to 3 of each, with the contents given in :doc:`spec`. A
+table write that the pass meets while it waits on the queue ends it early,
+as `Where requests meet`_ gives. Every
 output is driven straight from a register. ``corr_valid`` is low while the
 core is in reset.
 
@@ -134,10 +136,11 @@ the rise of ``reg_ack`` as a register access takes after its start (4 or 5),
 because the request falls at the edge at which ``reg_ack`` rises. A host that
 lowers ``reg_req`` at once therefore sees ``reg_ack`` fall 3 or 4 edges
 later, and one that waits 5 edges or more sees it fall at the edge that
-samples ``reg_req`` low. A core reset clears the acknowledge synchroniser at
-once, so while ``rst_core_n`` is asserted ``reg_ack`` falls at the first edge
-that samples ``reg_req`` low and no later than the second edge after
-``rst_core_n`` fell.
+samples ``reg_req`` low. ``reg_ack`` changes only at ``clk_reg`` edges, a
+core reset included. If ``rst_core_n`` falls while ``reg_ack`` is high,
+``reg_ack`` stays high until the first edge that samples ``reg_req`` low. An
+access that the port has not acknowledged when ``rst_core_n`` falls is
+performed again once the core is out of reset.
 
 A request that you withdraw after the port has started it makes the port
 settle. The port takes no new request before the seventh edge after the one
@@ -230,7 +233,14 @@ sequence access, no swap pending           goes to the set that neither reader u
 sequence access or SWAP, swap pending      waits until the swap completes, then goes to the new free set
 SWAP written, ENABLE 0 before or after it  completes at once; both readers change set
 ENABLE cleared while a swap is pending     the swap completes at once
-table access during solve or result        waits until the result phase ends
+table access during solve                  waits for the result phase
+table read in result phase                 performed while the leakage pass waits for a chain slot or has read
+                                           its last chain
+table write in result phase                performed once the leakage pass has read its last chain. If the result
+                                           pass waits on the queue first, the write ends the leakage pass at the
+                                           chain it has reached: the chains it has started are finished and sent,
+                                           and the later chains get no words in that pass and keep their results
+                                           words and delay estimates
 average SRAM read                          waits for the idle phase, or for the result pass to wait on the queue
 results SRAM read                          performed at once outside the result phase, with the word of the last
                                            pass; in the result phase it waits until the phase ends or the result
@@ -281,7 +291,8 @@ rst_core_n     clears the core domain: registers to their reset values, accumula
                loaded and gain-valid bits, delay estimates to 0, the correction queue.
                ``chip_data``, ``beam_out`` and ``corr_valid`` are 0, the coupled sum
                is ignored, and a register access waits without an acknowledge. An
-               acknowledge that was on its way is cleared and never reaches ``reg_ack``.
+               acknowledge that was on its way is cleared and never reaches ``reg_ack``,
+               and one already on ``reg_ack`` stays until ``reg_req`` falls.
 rst_reg_n      clears the clk_reg side of the register port. No acknowledge is given
                and no request is accepted. An access that the core had started
                completes inside the core and its acknowledge is discarded.
