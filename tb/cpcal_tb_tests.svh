@@ -1451,6 +1451,9 @@
   // runs against the case's words.
   task automatic test_stall_tables();
     logic [31:0] data;
+    logic [11:0] address;
+    bit          acked;
+    int          withdrawn;
     int unsigned bound;
     int unsigned stall_cyc;
     int unsigned release_cyc;
@@ -1582,6 +1585,40 @@
     dropped = dumps - (pass_count - pass_base) - (word_pos != 0 ? 1 : 0);
     note($sformatf("%0d dumps, %0d passes, %0d dropped", dumps, pass_count - pass_base, dropped));
     check_status(dropped, 0);
+
+    // withdraw average reads after one clk_reg cycle, the engine idle. The
+    // core sees such a request for two or three cycles as the clocks drift,
+    // and for two it falls just as the memory is taken.
+    withdrawn = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      address = 12'(12'h400 + rand_range(0, 2 * 16 * lags - 1));
+      repeat (rand_range(0, 3)) @(negedge clk_reg);
+      reg_withdraw(address, 1, 0, acked);
+      if (!acked)
+        withdrawn++;
+      check_after_withdraw(trial % 3, $sformatf("an average read of 0x%03h withdrawn after one cycle", address));
+    end
+    note($sformatf("%0d of 24 average reads withdrawn before their acknowledge", withdrawn));
+
+    // withdraw an average read around the end of each of 14 passes, where the
+    // engine grants it, one core cycle later each time; the shortened pass
+    // changed the delay estimates, so these passes' words are not checked
+    word_check = 1'b0;
+    reg_write(ADDR_CTRL, case_ctrl);
+    wait_passes(pass_count + 1);
+    withdrawn = 0;
+    for (int trial = 0; trial < 14; trial++) begin
+      wait_passes(pass_count + 1);
+      wait_word(56);
+      address = 12'(12'h400 + rand_range(0, 2 * 16 * lags - 1));
+      reg_withdraw(address, 1000, pass_dump_cyc + pass_end_offset + trial - 10, acked);
+      if (!acked)
+        withdrawn++;
+      check_after_withdraw(1, $sformatf("an average read of 0x%03h withdrawn at the end of pass %0d", address,
+                                        pass_count));
+    end
+    note($sformatf("%0d of 14 average reads withdrawn at the end of a pass", withdrawn));
+    stop_engine();
   endtask
 
   // One access whose request stays high through a core reset that falls
