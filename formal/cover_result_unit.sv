@@ -46,11 +46,15 @@ module cover_result_unit (
     end
 
     // Start in reset, and change inputs only as the clock rises, as flops do
+    // Keep the reset released once started: the current unit clears its
+    // pending delays on a reset, which the release's left as they were.
     always @(*) begin
         if (!started)
             assume (!rst_n);
         if (started && !clk)
             assume (inputs == inputs_last);
+        if (started)
+            assume (rst_n);
     end
 
     wire [388:0] out_a;
