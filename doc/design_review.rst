@@ -99,7 +99,7 @@ DR-40 belong to the 160 MHz speed grade.
        granted u_avg, u_result and the tables. A table write then ends the
        leakage pass at the chain it has reached, so that no chain of the pass
        is computed with the new word. An access waits at most one segment.
-     - bench runs stall, traffic and stall_tables
+     - bench runs stall, traffic and stall_tables (runs 21 and 22)
    * - DR-9
      - Zero amplitude, or zero early-plus-late, drives the gain and the delay
        to their limits.
@@ -192,7 +192,7 @@ DR-40 belong to the 160 MHz speed grade.
        falls.
      - bench runs reset_core and reset_ack (a core reset 6.4 ns into the
        first cycle of an acknowledge, reg_ack checked at once and at each
-       edge)
+       edge; runs 21 and 22)
 
 Review of the final drop
 ------------------------
@@ -338,7 +338,8 @@ the base runs on it unchanged.
        case statement, and the address term is ORed into bit 0 after the
        select.
      - equiv and rtl of ``cpcal_drop_eco`` on the rewired layout (run 16,
-       and on its first trial layout before the last routing round)
+       and on its first trial layout before the last routing round), and on
+       the layout from synthesis (run 21)
    * - DR-31
      - Synthesis leaves no net for the VERSION address. The 0x804 decode is
        merged into read-data bits 1 and 9 under generated names. Built again

@@ -226,7 +226,7 @@ die outline and the seven memories outlined and named. ``make picture`` draws
 it from the placed database as ``units.png`` in the place folder of the
 build (``STAGE=final`` draws the final one), and ``doc/units.png`` is a
 copy of that file. This copy was drawn from the final database of the base
-of release 1.2. The spare groups and decap cells take no unit and are not
+of release 1.5 (run 21). The spare groups and decap cells take no unit and are not
 coloured.
 
 Synthesis keeps the unit names on the registers only. Every other gate
@@ -482,15 +482,16 @@ Core reset tree
 ~~~~~~~~~~~~~~~
 
 The core reset's release is carried from the synchroniser's test_mode
-multiplexer to the 5,027 clear pins of ``clk_core`` by a planned buffer
+multiplexer to the 5,284 clear pins of ``clk_core`` by a planned buffer
 tree, built in the placement stage by ``flow/reset_tree.tcl``. The clear pins
 are split by region into clusters of at most eight, every pin is five
 buffers below the multiplexer, and each buffer stands at the middle of its
 loads and is sized for about 0.25 ns of delay. The tree's nets are kept from
 later repair. In the released levels repair buffered the same net with up to
 22 buffers in series, which at 6.25 ns left the release's recovery at
-+0.18 ns. The tree gives +2.50 ns at the slow corner, with an insertion of
-1.05 to 2.37 ns from the multiplexer (0.37 to 0.85 ns at the fast corner).
++0.18 ns. The tree gives +2.39 ns at the slow corner, with an insertion of
+0.91 to 2.34 ns from the multiplexer (0.33 to 0.85 ns at the fast corner),
+in run 21.
 
 The release still leaves the synchroniser on the same clock edge, so the
 core comes out of reset on the same cycle as in revision 3. The grade has no
@@ -505,6 +506,7 @@ Every memory clock pin must arrive at least 0.2 ns before the registers that
 capture its read data, at the slow corner, because the macro's clock to
 output (5.13 to 5.46 ns with derating) leaves little of the 6.25 ns cycle.
 Each pin hangs on the clock net ahead of its read registers' clock gate, as
-in the released levels, and that already gives a lead of 0.51 to 0.72 ns.
+in the released levels, and that already gives a lead of 0.53 to 0.74 ns
+(run 21).
 ``make fast-grade-report`` checks the lead and lists every path from a DOUT
 with its clock skew (run 18).
