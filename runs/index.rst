@@ -57,8 +57,19 @@ run    record                                 commit    WNS slow   TNS    hold f
 20     Release 1.4: the grade's landing       e63cef6   +0.375 ns  0      +0.085 ns  8         0      1.344 mm2    55.3 %
        search, all four levels signed off
        in one record run
+21     Release 1.5, register port mends,      c826a80   +0.909 ns  0      +0.081 ns  19        0      1.245 mm2    51.2 %
+       base, recorded sign-off
+21     Release 1.5, drop                      c826a80   +0.692 ns  0      +0.070 ns  8         0      1.332 mm2    54.8 %
+21     Release 1.5, revision 3 laid out       c826a80   +0.693 ns  0      +0.094 ns  20        0      1.330 mm2    54.8 %
+       from synthesis
+21     Release 1.5, 160 MHz grade             c826a80   +0.540 ns  0      +0.096 ns  25        0      1.349 mm2    55.5 %
+22     Release 1.5 with the withdrawal        4754ab3   \-         \-     \-         \-        \-     \-           \-
+       sweeps, release bars, all four
+       levels rebuilt byte for byte
 =====  =====================================  ========  =========  =====  =========  ========  =====  ===========  ======
 
+Run 22 rebuilt all four levels of run 21 byte for byte, so its row has no
+figures of its own.
 Run 17 rebuilt all three levels with DEFs byte-identical to run 16's, and
 run 19 rebuilt them again byte for byte beside the speed grade, whose row
 gives its own figures at 6.25 ns. Run 20 rebuilt all four byte for byte;
