@@ -59,7 +59,7 @@ at the edge instead.
 Tests
 -----
 
-Two tests were written from the amended interface by another engineer and
+Two tests were written from the amended interface, not from the RTL, and
 run after existing runs (``+then=``), because the sign-off command takes at
 most 12 runs (a try with 14 runs failed its design check):
 
