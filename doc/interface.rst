@@ -138,9 +138,10 @@ lowers ``reg_req`` at once therefore sees ``reg_ack`` fall 3 or 4 edges
 later, and one that waits 5 edges or more sees it fall at the edge that
 samples ``reg_req`` low. ``reg_ack`` changes only at ``clk_reg`` edges, a
 core reset included. If ``rst_core_n`` falls while ``reg_ack`` is high,
-``reg_ack`` stays high until the first edge that samples ``reg_req`` low. An
-access that the port has not acknowledged when ``rst_core_n`` falls is
-performed again once the core is out of reset.
+``reg_ack`` stays high until the first edge that samples ``reg_req`` low.
+If ``reg_req`` is already low, ``reg_ack`` falls no later than the second
+edge after ``rst_core_n`` fell. An access that the port has not acknowledged
+when ``rst_core_n`` falls is performed again once the core is out of reset.
 
 A request that you withdraw after the port has started it makes the port
 settle. The port takes no new request before the seventh edge after the one
@@ -292,7 +293,8 @@ rst_core_n     clears the core domain: registers to their reset values, accumula
                ``chip_data``, ``beam_out`` and ``corr_valid`` are 0, the coupled sum
                is ignored, and a register access waits without an acknowledge. An
                acknowledge that was on its way is cleared and never reaches ``reg_ack``,
-               and one already on ``reg_ack`` stays until ``reg_req`` falls.
+               and one already on ``reg_ack`` stays until an edge samples
+               ``reg_req`` low.
 rst_reg_n      clears the clk_reg side of the register port. No acknowledge is given
                and no request is accepted. An access that the core had started
                completes inside the core and its acknowledge is discarded.

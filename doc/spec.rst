@@ -323,9 +323,9 @@ For chain k, with ``x``, ``E`` and ``L`` from the leakage pass:
    ``STATUS.WEAK`` counts it.
 4. Delay: unless weak,
    ``delta_new = clamp(delta + asr(-D - delta, LOOP_SHIFT), -32768, 32767)``;
-   if weak, ``delta_new = delta``. The 16 new estimates replace the old ones
-   together when the result pass ends, so the whole pass, leakage included,
-   uses one set of estimates.
+   if weak, ``delta_new = delta``. The new estimates of the chains that the
+   pass reaches replace the old ones together when the result pass ends, so
+   the whole pass, leakage included, uses one set of estimates.
 5. Gain magnitude: ``g = div(A_REF, A)``. Rotation of ``(g, 0)`` by ``-phi``
    gives ``(X, Y)``, and the gain is ``G = (sat(asr(X, 2), 16), sat(asr(Y, 2), 16))``
    in Q2.14. The CORDIC's own growth cancels between ``A`` and the rotation, so
@@ -412,9 +412,11 @@ the transfer of the pass's last correction word, and prints
 segments with ``corr_ready`` held high.
 
 The solve and result phases run only if ``ENABLE`` is 1 and ``HOLD`` is 0
-when the average phase ends. A pass that has started completes. If the
-correction queue is full, the result pass waits with its words in registers,
-and the average and results SRAMs are granted to the register port meanwhile.
+when the average phase ends. A pass that has started completes, unless a
+table write ends it early (see Where requests meet in the interface
+document). If the correction queue is full, the result pass waits with its
+words in registers, and the average and results SRAMs are granted to the
+register port meanwhile.
 
 Set swap and HOLD
 -----------------
